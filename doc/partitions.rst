@@ -1,0 +1,93 @@
+Partitions and their pins
+=========================
+
+``txg_top`` holds one request partition (``u_req``, module ``txg_req``) and
+four reassembly slices (``u_slice0`` to ``u_slice3``, module ``txg_slice``).
+The port lists are in ``rtl/txg_req.sv`` and ``rtl/txg_slice.sv``. Every
+partition input that carries a reset is synchronous, and every partition
+output is driven by a flip-flop unless this page says otherwise.
+
+Request partition
+-----------------
+
+``desc_*`` comes from the top's two-entry descriptor skid stage and is a
+plain valid/ready handshake. ``desc_ready`` is a flip-flop output.
+
+``d2h_*`` goes straight to the top's ports. ``d2h_tag[11:10]`` is
+``cfg_engine``. ``d2h_crd_rtn`` comes straight from its port, so the
+partition registers it first.
+
+``rty_valid`` and ``rty_tag[9:0]`` come from the top's H2D register, one cycle
+after the port, for a response with ``h2d_retry`` high and the engine number
+matched.
+
+``alloc_*`` carries one record per cycle. ``alloc_valid[s]`` selects slice s;
+the payload is shared. A record is sent in the same cycle as, or before, the
+D2H request of its line, so it reaches the slice well ahead of the response.
+
+============  ======================================================
+field         meaning
+============  ======================================================
+slot          the slot of the line (local queue times R plus index)
+offset        first byte of the packet's data in the line
+bytes         byte count in the line, 1 to 64
+eop           the line is the packet's last
+dest          stream destination of the packet (first line only)
+mark          no new slot: set eop on the slot named by ``slot``
+============  ======================================================
+
+A mark record is sent for a zero-length descriptor with end of packet. It
+names the last slot allocated to the queue, which already holds the packet's
+last line, and uses no ring credit and no read. The slice offers no packet
+until its end-of-packet slot is known, so the mark always arrives before that
+slot is read.
+
+``free_valid[s]`` and ``free_queue[4s+3:4s]`` return one ring credit of local
+queue ``free_queue`` of slice s. The request partition adds it to the credit
+of queue ``4 * free_queue + s``.
+
+``cfg_enable`` and ``cfg_engine`` come from registers in the top.
+``cfg_idle`` is high when every ring credit is back and no packet is part
+issued. ``cfg_credits`` is the D2H credit count. The ``cfg_drop_*`` and
+``cfg_retry`` outputs pulse for one cycle per event.
+
+Reassembly slice
+----------------
+
+``h2d_valid``, ``h2d_slot`` and ``h2d_data`` come from the top's H2D register
+(or, for slices 1 and 3, through the feedthrough of slices 0 and 2). Only
+data responses for this slice arrive here.
+
+The stream pins ``tx_*`` form an AXI4-Stream with ``tx_tready`` from a
+flip-flop in the top. A beat moves when ``tx_tvalid`` and ``tx_tready`` are
+high in one cycle. ``tx_tvalid`` and the beat come from the slice's
+two-entry output skid, so ``tx_tready`` reaches only the skid's control.
+``tx_complete`` is high when every line of the packet of the beat at the pins
+has arrived (or has already been sent). The slice chooses its next packet
+itself, and the top grants a slice by raising its ``tx_tready``.
+
+The feedthrough carries ``THRU_BITS`` wires from ``thru_in_fwd`` to
+``thru_out_fwd`` (west to east) and one wire from ``thru_in_back`` to
+``thru_out_back`` (east to west), with buffers only. On the forward path the
+bits are, from bit 0 up: ``tvalid``, ``tdata[511:0]``, ``tkeep[63:0]``,
+``tlast``, ``tdest[3:0]``, ``complete``. When the path carries an H2D bus
+(slices 0 and 2), bit 0 is ``h2d_valid``, bits 512 to 1 are ``h2d_data`` and
+bits 520 to 513 are ``h2d_slot``; the bits above are tied low by the top.
+
+``cfg_stray`` pulses for a data response to a slot with no outstanding read.
+
+Top
+---
+
+The H2D register at the west edge holds ``h2d_*`` for one cycle. It compares
+``tag[11:10]`` with the engine number and decodes ``tag[9:8]``. A data
+response goes to the named slice's ``h2d_*`` pins; a retry goes to
+``rty_*``. Slices 0 and 2 take their own H2D bus on ``h2d_*`` and slice 1's
+and slice 3's on ``thru_in_fwd``.
+
+The arbiter in the east strip takes the streams of slices 1 and 3 from their
+``tx_*`` pins and those of slices 0 and 2 from the ``thru_out_fwd`` of slices
+1 and 3. Each has a two-entry buffer in the top. The arbiter raises one
+slice's ready at a time, plus the next slice's once the current packet's
+``tlast`` has been taken, so that packets follow without an idle cycle.
+Readies to slices 0 and 2 go through ``thru_in_back`` of slices 1 and 3.
