@@ -252,21 +252,20 @@ and leaves the number unchanged. Both engines of a NIC reset to engine number
 Resets
 ------
 
-=============  ==========================================================
-reset          effect
-=============  ==========================================================
-``core_rst_n``  empties every FIFO, ring and buffer, drops every outstanding
-                read, and clears the credit count, ``CTRL``, ``ENGINE`` and
-                the counters. ``desc_ready``, ``d2h_valid`` and
-                ``tx_tvalid`` are low from the first rising edge of
-                ``core_clk`` with the reset asserted until at least 4 cycles
-                after it is released. An APB access while the core domain is
-                in reset ends with ``apb_pslverr`` and changes nothing.
-``apb_rst_n``   returns the APB side of the crossing to idle and drops
-                ``apb_pready``. Core-domain state, registers included, is
-                unchanged. An access cut by this reset may or may not have
-                been carried out; a write is carried out whole or not at all.
-=============  ==========================================================
+A core reset (``core_rst_n`` low) empties every FIFO, ring and buffer, drops
+every outstanding read, and clears the credit count, ``CTRL``, ``ENGINE`` and
+the counters. ``desc_ready``, ``d2h_valid`` and ``tx_tvalid`` are low from the
+first rising edge of ``core_clk`` with the reset asserted until at least 4
+cycles after it is released. An APB access while the core domain is in reset
+ends with ``apb_pslverr`` and changes nothing.
+
+An APB reset (``apb_rst_n`` low) returns the APB side of the crossing to idle
+and drops ``apb_pready``. Core-domain state, registers included, is unchanged.
+An access cut by this reset may or may not have been carried out, and a write
+is carried out whole or not at all.
+
+In test mode (``test_mode`` high) both reset synchronizers pass their reset
+port straight through, so that scan capture sees the reset ports directly.
 
 Minimum lengths. Hold ``core_rst_n`` low for at least 64 ``core_clk`` cycles
 and at least 6 ``apb_clk`` cycles, so that the reset tree clears and the APB

@@ -1,0 +1,26 @@
+TXG transmit gather engine
+==========================
+
+The TXG engine is the line-granular transmit gather engine of a 400 GbE NIC,
+built in ASAP7. These documents describe it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - document
+     - content
+   * - `Interface and registers <interface.html>`_
+     - ports, registers and behaviour of ``txg_top``, the reference for the
+       testbench and the model
+   * - `Partitions and their pins <partitions.html>`_
+     - pins of the request partition and the reassembly slice
+   * - `Block plan <plan.html>`_
+     - units, parameters, floorplan, clocking, budgets, scan and the 1.0 GHz
+       revision
+   * - `Integration notes <integration.html>`_
+     - instantiation, clocks and resets, supply, hand-off views and port
+       timing for the chip
+   * - `Design review <design_review.html>`_
+     - findings of the plan's review, their fixes and the tests that cover
+       them

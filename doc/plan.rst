@@ -1,0 +1,652 @@
+Block plan
+==========
+
+The TXG engine reads packet payload from host caches over the coherent link,
+with reads that take no ownership, and sends each queue's packets as an
+in-order byte stream on a 512-bit AXI4-Stream. A NIC holds two engines, one
+for each 400 GbE port. The engine is built in ASAP7 as a top level
+(``txg_top``) with five hardened partitions, one request partition
+(``txg_req``) and four placements of one reassembly slice (``txg_slice``).
+The base revision signs off at 960 MHz. A second revision reaches 1.0 GHz by
+timing ECO rounds on the routed databases of the frozen netlist.
+
+The ports, the registers and the behaviour that you can observe at them are
+specified in *Interface and registers*. The partition pins are specified in
+*Partitions and their pins*. Where this plan and those two documents differ,
+they hold.
+
+Data flow
+---------
+
+A packet moves through the engine as follows.
+
+#. A descriptor enters on the south edge, passes the top's two-entry skid
+   stage and is written into its queue's FIFO in ``txg_req``.
+#. Once a queue holds a whole packet (its end-of-packet descriptor is stored),
+   the line-request generator splits the packet's buffers into 64-byte line
+   reads. For each line it writes the address into the address table, sends
+   the slice an allocation record for the slot, and issues the read on
+   ``d2h_*`` with a D2H credit. A zero-length end-of-packet descriptor
+   becomes a mark record, which sets end of packet on the slot already
+   allocated and uses no slot and no read.
+#. Lines return on ``h2d_*`` in any order. The top registers them at the west
+   edge, checks the engine number and sends each data response to the slice
+   that the tag names. A retry goes to ``txg_req``, which reissues the same tag
+   to the same address ahead of new lines.
+#. The slice writes the line into its slot and then sets the slot's valid bit.
+   It offers a packet once the head line is valid and the end-of-packet slot is
+   known, and raises ``tx_complete`` when every line of the packet has arrived.
+   The framer reads the lines in ring order, rotates them and packs them into
+   64-byte beats.
+#. The top's arbiter grants one slice at a time by raising its ``tx_tready``.
+   It prefers complete packets, round-robin, and switches on ``tlast`` without
+   an idle cycle.
+
+Parameters and numbering
+------------------------
+
+``QUEUES_PER_SLICE`` (Q) is the only sizing parameter. It stands in
+``rtl/txg_pkg.sv`` and is set within 4 to 10, because a ring must keep at least
+25 lines to carry a 1,518-byte frame at any offset. Every other size follows
+from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - name
+     - at Q = 8
+     - rule
+   * - queues
+     - 32
+     - 4Q, and queue q is served by slice q mod 4
+   * - local queue
+     - 0 to 7
+     - q div 4
+   * - ring size R
+     - 32
+     - floor(256 / Q) slots per local queue
+   * - FIFO depth D
+     - 8
+     - floor(256 / 4Q) descriptors per queue
+   * - slot
+     - 8 bits
+     - local queue times R plus the ring index
+   * - bank of a slot
+     - 2 bits
+     - slot mod 4, at word slot div 4
+   * - tag
+     - 12 bits
+     - engine number [11:10], slice [9:8], slot [7:0]
+   * - address table entry
+     - 10 bits
+     - bank tag[9:8], word tag[7:0]
+   * - feedthrough
+     - 583 and 1
+     - ``THRU_BITS`` wires west to east, one wire east to west
+
+Consecutive slots of a ring fall in consecutive banks, so the framer reads the
+four banks in turn while it walks a ring. A packet holds at most R lines and
+D + 1 descriptors.
+
+Units
+-----
+
+Request partition
+~~~~~~~~~~~~~~~~~
+
+``txg_req`` holds five macros and these units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - unit
+     - content
+     - storage
+   * - descriptor store
+     - per-queue FIFOs, read and write pointers, and the head descriptor of
+       every queue
+     - one 256x128 SRAM, flops
+   * - line-request generator
+     - current buffer and ring credit of each queue, packet length checks,
+       one line read a cycle
+     - flops
+   * - address table
+     - line address and queue of each outstanding tag
+     - four 256x64 SRAMs
+   * - retry queue
+     - one pending bit per tag, with a rotating find-first pick
+     - 1,024 flops
+   * - D2H credits
+     - count of credits held, at most 2,047
+     - flops
+
+A descriptor costs one write and one read of the single-port store, so
+one-line buffers run at half rate. A reissue takes its address-table bank for
+a cycle, and the generator waits.
+
+Reassembly slice
+~~~~~~~~~~~~~~~~
+
+``txg_slice`` holds eight macros and these units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - unit
+     - content
+     - storage
+   * - line store
+     - 256 lines in four banks of two macros (low and high half of the line)
+     - eight 64x256 SRAMs
+   * - write path
+     - input register and a three-line write buffer
+     - flops
+   * - slot state
+     - valid bit and metadata (offset, bytes, end of packet, destination) of
+       every slot
+     - flops
+   * - rings
+     - one-hot head pointer of each local queue
+     - 256 flops
+   * - packet scheduler
+     - round-robin choice of the next packet, one packet ahead, looking past
+       the packet being framed
+     - flops
+   * - framer
+     - read register, line FIFO of four lines, rotator, packer with residue,
+       output register and two-entry skid
+     - flops
+   * - feedthrough
+     - 583 buffered wires west to east and one east to west
+     - buffers only
+
+The head loop (valid lookup, clear and increment) closes in one cycle, and its
+only other input is one registered stall. A read yields its bank to a waiting
+write only when every pending write needs that bank, and the yield is
+predicted one cycle ahead.
+
+Top
+~~~
+
+The top holds the H2D input register with the engine check and the slice
+decode, the descriptor skid stage, the arbiter with a two-entry buffer for each
+slice stream, the output register and skid, the APB3 interface with its
+crossing into the core domain, the register file, and the reset synchronizers
+with a registered reset tree. SRAMs, clock gates and synchronizers stand behind
+wrappers.
+
+Clocks and timing budgets
+-------------------------
+
+``core_clk`` enters at the southwest corner from the link controller.
+``apb_clk`` enters on the south edge and is asynchronous to it.
+
+The flow builds every level against a 1000 ps period (``CORE_PERIOD_PS`` is
+1000), and the base signs off at 1041.667 ps. The base's setup uncertainty of
+31.25 ps is kept for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - 960 MHz
+     - 1.0 GHz
+   * - period
+     - 1041.667 ps
+     - 1000 ps
+   * - setup uncertainty (3% of the base period)
+     - 31.25 ps
+     - 31.25 ps
+   * - hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - register to register, after uncertainty
+     - 1010.4 ps
+     - 968.75 ps
+   * - ``h2d_*`` in, ``d2h_*`` out (40%)
+     - 416.7 ps
+     - 400 ps
+   * - ``desc_*`` in and out (45%)
+     - 468.75 ps
+     - 450 ps
+   * - ``tx_*`` in and out (50%)
+     - 520.8 ps
+     - 500 ps
+   * - ``apb_*`` in and out (40% of 10 ns)
+     - 4 ns
+     - 4 ns
+   * - clock insertion, port to any sink
+     - 595 ps
+     - 595 ps
+   * - clock skew, flat
+     - 100 ps
+     - 100 ps
+   * - head line to first beat
+     - 12 cycles
+     - 12 cycles
+
+The port budgets are external delays. They count from the mean clock arrival
+at the port registers, and the minimum external delay is zero. The block keeps
+the rest of the period, less the uncertainty, for its own side of a port path.
+At 1.0 GHz this is 568.75 ps from an ``h2d_*`` pin to the H2D register and
+468.75 ps from the stream output register to a ``tx_*`` pin. Sign-off also
+requires the registers of one port path to be clocked within 30 ps of their
+mean, so the registers of each interface hang on one branch of the trunk.
+
+Clock insertion. The cap of 595 ps from ``core_clk`` to any sink is split into
+250 ps for the top trunk, 310 ps for a partition tree and 35 ps of margin. A
+gated slice tree driven from the middle of the slice's west edge takes 280 to
+320 ps at SS. The trunk's longest branch to a partition runs about 650 um from
+the corner to the clock pins of slices 1 and 3 (see Floorplan). The trunk to
+the farthest slice was estimated at about 240 ps at SS on a narrower top, so
+the first clock tree of the top must confirm this branch against its 250 ps
+before the partition pins are fixed. The trunk is routed on M5 to M7 with wide
+buffers, whose low resistance keeps the long branches within budget.
+
+Clock skew. Of the 100 ps, 50 ps is allowed among the registers of one
+partition and 30 ps between the clock pins of the partitions, which leaves
+20 ps of margin. Each partition's timing view carries its measured insertion,
+and the top balances its trunk taps to it.
+
+Hold at the SRAM pins. Every SRAM input needs 50 ps of hold at every corner.
+A scan flop launches in about 33 ps at FF, so a direct path from a flop misses
+hold by about 25 ps once the 8 ps uncertainty is added. Each SRAM is therefore
+clocked from its own tap about 45 ps ahead of the registers that feed it. The
+hold slack of the shortest path becomes 45 + 33 - 50 - 8 = 20 ps before
+derates. The SRAM inputs lose the same 45 ps of setup, while the read path,
+which is the slice's critical one, gains it. The HB delay cells (``HB1xp67`` to
+``HB4xp67``), which the platform's defaults exclude, are allowed for the hold
+repair that remains, because they give more delay per site than buffers at the
+crowded pin edges. Hold buffers are counted for each level.
+
+Head-line latency. A returned head line must reach the stream within 12
+cycles when nothing else is in the way. The stages count from the cycle in
+which the line is on ``h2d_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - cycles
+     - cumulative
+   * - top H2D register
+     - 1
+     - 1
+   * - slice input register
+     - 1
+     - 2
+   * - SRAM write and valid bit
+     - 1
+     - 3
+   * - packet scheduler
+     - 1
+     - 4
+   * - head lookup and SRAM read
+     - 2
+     - 6
+   * - rotate and pack
+     - 2
+     - 8
+   * - slice output register
+     - 1
+     - 9
+   * - top stream buffer and output register
+     - 2
+     - 11
+   * - spare
+     - 1
+     - 12
+
+A slice offers a packet before it is complete, so waiting for the last line
+never adds to this figure.
+
+Floorplan
+---------
+
+Utilization is the area of placed standard cells (taps included, fill and
+decap excluded) plus the macros, over the core area, measured on the routed
+database. The targets are 52% for the slice and 54% for the request partition,
+each within two points.
+
+A partition's core area follows from its cell and SRAM area and its target
+utilization U::
+
+    A_core = (A_sram + A_cells) / U
+    W      = sqrt(k * A_core)
+    H      = A_core / W
+
+``A_cells`` is the placed cell area on the routed database, which is the
+synthesized area grown by scan, the clock tree and timing and hold repair, and
+``k`` is the aspect ratio. W and H are rounded to whole sites (0.054 um) and
+rows (0.27 um). The figures below are planned from counted flops. The first
+synthesis sets each outline, which is then fixed at RTL freeze, and the table
+in ``runs/`` holds the measured areas and outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 16 32
+
+   * - level
+     - SRAM area
+     - cells, planned
+     - outline, planned
+   * - ``txg_slice``
+     - 8 x 33.25 x 46.8 = 12,449 um2
+     - 6,000 um2
+     - 231 x 154 um (k = 1.5)
+   * - ``txg_req``
+     - 16.72 x 84 + 4 x 16.72 x 42 = 4,213 um2
+     - 4,100 um2
+     - 140 x 110 um
+   * - ``txg_top``
+     - five partitions
+     - about 3,000 um2
+     - 660 x 330 um (k = 2.0)
+
+For the slice, (12,449 + 6,000) / 0.52 gives 35,480 um2, and k = 1.5 gives
+231 x 154 um. For the request partition, (4,213 + 4,100) / 0.54 gives
+15,400 um2. Its height is set by the west column, as shown below, and its width
+follows.
+
+Top arrangement
+~~~~~~~~~~~~~~~
+
+The slices form a 2x2 grid, all placed R0, with slice 0 at the northwest. The
+west column holds ``txg_req`` at the top and the southwest region of top logic
+below it (H2D register, descriptor stage, APB interface, register file and
+reset synchronizers). The east strip holds the arbiter, its stream buffers and
+the output register.
+
+::
+
+   +-------------+--+----------------+--+----------------+------+
+   | txg_req     |  | slice 0        |  | slice 1        | east |
+   | (d2h west)  |  |                |  |                | strip|
+   +-------------+  |                |  |                |      |
+   |             |  |=H2D, thru in=> |  |=> thru out     | arb, |
+   | southwest   |  +----------------+--+----------------+ mux, |
+   | region      |    middle channel: control and clock  | out  |
+   | H2D reg,    |  +----------------+--+----------------+ regs |
+   | desc, APB,  |  | slice 2        |  | slice 3        |      |
+   | registers   |  |=H2D, thru in=> |  |=> thru out     |      |
+   +-------------+--+----------------+--+----------------+------+
+   clock at the southwest corner        channels are 12 um
+
+Every west slice takes two wide buses on its west edge: its own H2D bus, and
+the H2D bus of its east neighbour on ``thru_in_fwd``. Both come from the H2D
+register in the southwest region. A 12 um channel cannot carry even one of
+them along its length (see Channels), so the request partition must not stand
+beside these pins. Its bottom edge lies above the pin bands of slice 0, and
+both buses rise to slice 0 through the southwest region, which is top area.
+Slice 0 spans 171 to 325 um from the south edge and its bands take the lowest
+40 um, so ``txg_req`` spans 215 to 325 um. That is 110 um of height, and
+15,400 / 110 gives 140 um of width.
+
+The top's width is 5 + 140 + 12 + 231 + 12 + 231 + 30 = 661 um (west margin,
+west column, west channel, slice, middle channel, slice, east strip). Its
+height is 5 + 154 + 12 + 154 + 5 = 330 um. The east strip holds about 6,400
+flops (a two-entry buffer of 583 bits for each slice, and the output register
+and skid). As ``SDFHx1`` cells they take about 2,300 um2, which is 15 um of
+width at 50% over the strip's height. The other 15 um are left for the 2,332
+stream wires that arrive from the west and for the vertical merge of the two
+rows.
+
+Pin edges
+~~~~~~~~~
+
+Wide buses cross a channel straight, at the same heights on both sides, and
+never run along it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - level
+     - edge
+     - pins
+   * - ``txg_top``
+     - west, beside the southwest region
+     - ``h2d_*``
+   * - ``txg_top``
+     - west, beside ``txg_req``
+     - ``d2h_*``
+   * - ``txg_top``
+     - east
+     - ``tx_*``
+   * - ``txg_top``
+     - south
+     - ``desc_*``, ``apb_*``, ``apb_clk``, resets, scan and test
+   * - ``txg_top``
+     - southwest corner
+     - ``core_clk``
+   * - ``txg_slice``
+     - west, lowest 40 um
+     - ``h2d_*``, then ``thru_in_fwd`` and ``thru_out_back``
+   * - ``txg_slice``
+     - west, middle
+     - ``core_clk``
+   * - ``txg_slice``
+     - west, above the clock
+     - ``alloc_*``, ``free_*``, ``cfg_stray``, reset and scan
+   * - ``txg_slice``
+     - east, lowest 43 um
+     - ``thru_out_fwd`` at the heights of ``h2d_*``, then ``tx_*`` and
+       ``thru_in_back`` at the heights of ``thru_in_fwd``
+   * - ``txg_req``
+     - west
+     - ``d2h_*``
+   * - ``txg_req``
+     - east
+     - ``alloc_*`` and ``free_*``
+   * - ``txg_req``
+     - south
+     - ``desc_*``, ``rty_*``, ``cfg_*``, clock, reset and scan
+
+A slice's west band holds 521 H2D pins, 583 ``thru_in_fwd`` pins and
+``thru_out_back``, 1,105 in all. The band must stay within the lowest 40 um of
+the edge, or ``txg_req`` no longer fits beside slice 0. With a pin on every M4
+track (0.048 um) and on every second M6 track (0.128 um), less the M6 straps,
+the edge holds about 27 pins per um, which gives the 40 um. Pins on every
+second M4 track alone would take 106 um, nearly the whole edge. The east band holds 1,168 pins and
+needs about 43 um. The top's edge pins sit on M4 and M6 on the west and east
+edges and on M5 and M7 on the south edge.
+
+Channels
+~~~~~~~~
+
+Every channel between partitions is 12 um wide. A channel that runs east to
+west routes on M2, M4 and M6, and the top places cell rows in it for its
+buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 20 36 16
+
+   * - layer
+     - pitch
+     - tracks in 12 um
+     - lost
+     - left
+   * - M2
+     - 0.036 um
+     - 333
+     - 44 to the cell rails, one each 0.27 um
+     - 289
+   * - M4
+     - 0.048 um
+     - 250
+     - none
+     - 250
+   * - M6
+     - 0.064 um
+     - 187
+     - 27 to two straps each 5.4 um
+     - 160
+   * - total
+     -
+     - 770
+     -
+     - 699
+
+With the router's 25% adjustment, about 520 tracks remain. A 521-bit H2D bus
+alone would take them all. The middle channel therefore carries only control,
+reset, scan and the clock trunk, about 100 nets (the allocation payload and
+valids, free returns, stray pulses, scan chains, ``scan_en`` and reset of
+slices 1 and 3). A north-to-south channel has about the same budget on M3, M5
+and M7. The top's global route shows the use of every channel.
+
+Inside the partitions
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice's eight macros stand in two rows of four along its south and north
+edges, 107.1 um apart, which leaves a central band of 60.3 um between the rows
+for the rotator and framer. In each row the macros stand back to back in pairs
+(R0, then mirrored), so that every pin edge (M4) faces logic: a 25 um channel
+at the west and east ends and a shared 48 um channel in the middle, each
+opening into the central band. The input register sits at the west end and the
+output skid at the east end. The feedthrough runs on M6 over the macros, which
+block M1 to M4 only. Inside ``txg_req`` the macros also face their pin edges to
+logic.
+
+Partitions route on M1 to M6 and the top on M1 to M7.
+
+Power
+-----
+
+The static IR drop is at most 3% per rail. Drops add through the hierarchy,
+so 1.5% is allowed inside each partition, from its M6 straps down, and 1.5% on
+the top's grid, from its M7 straps to the partitions' M6 straps. The top's
+supply pins are its M7 straps, where the chip's grid lands. The analysis takes
+5 mW for the 256x128 macro, 4 mW for each 64x256 and 3 mW for each 256x64,
+which gives 17 mW for ``txg_req``, 32 mW for each slice and 145 mW of macro
+power in all. The cell activity comes from the throughput workload of the
+testbench.
+
+Clock gating and scan
+---------------------
+
+Wide registers that load under an enable (the H2D register, the write buffer,
+the line FIFO, the skids and the top's stream buffers) are clocked through
+``ICG`` cells behind the clock-gate wrapper, which saves their hold muxes. The
+gate's test enable (``SE``) is driven by ``scan_en``, so every flop shifts in
+scan mode.
+
+Every flop except the reset synchronizers is an ``SDFH`` scan flop. These
+flops have no asynchronous reset, so the functional resets are synchronous.
+In ``test_mode`` the synchronized resets are driven from the reset ports.
+
+A chain holds at most 1,100 flops and one clock, so a level needs at least
+ceil(flops / 1,100) chains. The top brings every chain to its own ``scan_in``
+and ``scan_out`` bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 24 24
+
+   * - level
+     - flops, planned
+     - chains in ``txg_pkg``
+     - capacity
+   * - ``txg_slice``
+     - about 9,100
+     - 12
+     - 13,200
+   * - ``txg_req``
+     - from the first synthesis
+     - 4
+     - 4,400
+   * - ``txg_top``
+     - about 7,400
+     - 6
+     - 6,600
+   * - all
+     -
+     - 58
+     -
+
+The top's estimate is the east strip's 6,400 flops and about 1,000 in the
+southwest region (the H2D register of 526 bits, the descriptor stage, the APB
+interface and the register file). It already exceeds six chains, so expect the
+top to need seven. The chain counts are set again from each level's
+synthesized flop count before RTL freeze, and a change alters the width of
+``scan_in`` and ``scan_out``.
+
+Modes and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16 16
+
+   * - mode
+     - ``core_clk``
+     - ``apb_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - func
+     - 1041.667 ps, or 1000 ps in the revision
+     - 10 ns
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - corner
+     - conditions
+     - checks
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold in both modes
+   * - FF
+     - 0.77 V, 0 C
+     - hold in both modes
+   * - TT
+     - 0.70 V, 25 C
+     - clock-pin slew and power
+
+On-chip variation is 5%, early and late, on cells and nets. The SRAMs have
+typical views only, so their instances get a 10% derate, and figures that rest
+on those views are estimates. SLVT is at most 28% of the cells of every level,
+and the flops and the clock tree use LVT.
+
+The 1.0 GHz revision
+--------------------
+
+After freeze and sign-off at 960 MHz, the clock rises to 1.0 GHz by timing ECO
+rounds on the routed databases. Each round stays within these limits:
+
+- at most 3% of a level's instances sized, Vt-swapped, buffered or moved by
+  less than 5 um (about 600 in a slice, 570 in ``txg_req`` and 330 in the top
+  at the planned cell counts),
+- no flop added or removed,
+- the clock tree's structure kept, although its buffers may be resized.
+
+Each round is proved equivalent to the frozen netlist, and its WNS, TNS and
+change count are recorded in ``runs/``. The frozen RTL and scripts stay as they
+are, the ECO is a script on the routed database, and the revision has its own
+sign-off configuration with the same limits.
+
+An ECO cannot add a flop or remove an idle cycle, so two conditions must hold
+before the netlist is frozen:
+
+- The workload shows no idle cycle on ``tx_*`` in its steady-state window. At
+  960 MHz the 61 GB/s goal would still pass with about 0.7% idle cycles, but
+  the revision must deliver exactly 64 bytes a cycle, which is 64 GB/s.
+- Analysis of the placed and routed base at 1000 ps shows that the remaining
+  violations can be fixed within the ECO limits. Every level is built against
+  1000 ps for this reason.
+
+Keep the base's SLVT share at 25% or less. An ECO round may then swap up to 3%
+of a level's cells to SLVT and still meet the 28% limit.
