@@ -96,10 +96,14 @@ zero.
 
 The engine takes a descriptor when ``desc_valid`` and ``desc_ready`` are both
 high. ``desc_ready`` is low while the core domain is in reset, while the
-engine writes a descriptor already taken, and while the FIFO of the queue
-named by the waiting descriptor is full. A full FIFO therefore stops the
-descriptor port for every queue until that queue drains. Each queue stores at
-most D + 1 descriptors.
+engine checks or writes a descriptor already taken (so at most one
+descriptor is taken every two cycles), and while the FIFO of the queue named
+by the waiting descriptor is full and the descriptor is one to be stored. A
+full FIFO therefore stops the descriptor port for every queue until that
+queue drains. A descriptor that will be dropped (an unknown queue, or a queue
+that is discarding a dropped packet) is taken even when that FIFO is full, so
+that an over-long packet cannot block the port. Each queue stores at most
+D + 1 descriptors, a zero-length end-of-packet descriptor included.
 
 The engine counts, for each queue, the descriptors and the lines of the packet
 that is still open (its end-of-packet descriptor has not arrived):
@@ -111,7 +115,8 @@ that is still open (its end-of-packet descriptor has not arrived):
 - A packet whose descriptors or lines exceed D + 1 or R is dropped whole:
   the descriptors already stored are discarded, later descriptors of the queue
   are taken and discarded up to and including the next end of packet, and
-  ``DROP_LONG`` counts one. None of its lines is read.
+  ``DROP_LONG`` counts one. None of its lines is read. The descriptors
+  discarded this way are not counted again, zero-length ones included.
 - A packet with no bytes (only zero-length descriptors, the last with end of
   packet) is dropped whole and ``DROP_EMPTY`` counts one.
 - A zero-length descriptor with end of packet that follows buffers with bytes
