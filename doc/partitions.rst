@@ -64,7 +64,8 @@ high in one cycle. ``tx_tvalid`` and the beat come from the slice's
 two-entry output skid, so ``tx_tready`` reaches only the skid's control.
 ``tx_complete`` is high when every line of the packet of the beat at the pins
 has arrived (or has already been sent). The slice chooses its next packet
-itself, and the top grants a slice by raising its ``tx_tready``.
+itself and may present its first beats before the top has chosen it, so
+``tx_tready`` can be high for a slice that the arbiter has not granted.
 
 The feedthrough carries ``THRU_BITS`` wires from ``thru_in_fwd`` to
 ``thru_out_fwd`` (west to east) and one wire from ``thru_in_back`` to
@@ -87,7 +88,14 @@ and slice 3's on ``thru_in_fwd``.
 
 The arbiter in the east strip takes the streams of slices 1 and 3 from their
 ``tx_*`` pins and those of slices 0 and 2 from the ``thru_out_fwd`` of slices
-1 and 3. Each has a two-entry buffer in the top. The arbiter raises one
-slice's ready at a time, plus the next slice's once the current packet's
-``tlast`` has been taken, so that packets follow without an idle cycle.
-Readies to slices 0 and 2 go through ``thru_in_back`` of slices 1 and 3.
+1 and 3. Each has a two-entry buffer in the top, and each slice's ready is
+high while its buffer has room, so that every slice can move the first two
+beats of its next packet into the top before it is granted. The arbiter
+chooses among the buffered heads, whose complete flag follows the slice's
+``tx_complete`` while the packet's next beat waits at the pins, and switches
+on ``tlast`` without an idle cycle. Readies to slices 0 and 2 go through
+``thru_in_back`` of slices 1 and 3.
+
+While the core reset is asserted, and before the reset tree has reached the
+partitions, ``desc_ready``, ``d2h_valid`` and ``tx_tvalid`` are held low by
+gates on the outputs of reset synchronizers at the west and east edges.
