@@ -99,3 +99,26 @@ on ``tlast`` without an idle cycle. Readies to slices 0 and 2 go through
 While the core reset is asserted, and before the reset tree has reached the
 partitions, ``desc_ready``, ``d2h_valid`` and ``tx_tvalid`` are held low by
 gates on the outputs of reset synchronizers at the west and east edges.
+
+Rules from the protocol models
+------------------------------
+
+The Murphi models in ``model/`` (see Protocol models) settled these rules,
+which the slice and the request partition must keep:
+
+- The line-store read gives way to a write only when the write buffer and the
+  line in the input register together exceed the buffer and every one of them
+  needs the read's bank. The yield is predicted one cycle ahead from the
+  buffer after this cycle's writes, the line at the H2D pins and the next read,
+  and the registered yield both holds the read and stalls the head loop.
+- The line FIFO after the read register stalls the head loop when the lines
+  already committed (FIFO, read result and read request) plus two exceed its
+  depth.
+- The scheduler looks for an end-of-packet slot only between a ring's head and
+  its last allocated slot, and for the queue being framed only past the end of
+  the current packet, because an end-of-packet bit behind the head stays set
+  until its slot is released.
+- A mark record follows the last line record of its packet, with no record of
+  the same queue in between.
+- The order of data and retry responses, the order in which pending retries are
+  reissued, and the times at which the link returns credits are free.
