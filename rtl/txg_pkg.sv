@@ -21,8 +21,8 @@ package txg_pkg;
 
   // scan chains per level
   localparam int SLICE_CHAINS = 12;
-  localparam int REQ_CHAINS   = 6;
-  localparam int TOP_CHAINS   = 7;
+  localparam int REQ_CHAINS   = 7;
+  localparam int TOP_CHAINS   = 8;
   localparam int ALL_CHAINS   = TOP_CHAINS + REQ_CHAINS + SLICES * SLICE_CHAINS;
 
   // slice stream bundle on the feedthrough: tvalid, tdata, tkeep, tlast, tdest, complete
