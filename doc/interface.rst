@@ -97,10 +97,10 @@ zero.
 The engine takes a descriptor when ``desc_valid`` and ``desc_ready`` are both
 high. ``desc_ready`` is low while the core domain is in reset, while the
 engine checks or writes a descriptor already taken (so at most one
-descriptor is taken every two cycles), and while the FIFO of the queue named
-by the waiting descriptor is full and the descriptor is one to be stored. A
-full FIFO therefore stops the descriptor port for every queue until that
-queue drains. A descriptor that will be dropped (an unknown queue, or a queue
+descriptor is taken every two cycles), and while its two-entry input stage is
+full. A descriptor that is to be stored in a full FIFO waits at the head of
+that stage, so the port takes exactly two more descriptors (of any queue)
+and then stops for every queue until that queue drains. A descriptor that will be dropped (an unknown queue, or a queue
 that is discarding a dropped packet) is taken even when that FIFO is full, so
 that an over-long packet cannot block the port. Each queue stores at most
 D + 1 descriptors, a zero-length end-of-packet descriptor included.

@@ -1,0 +1,189 @@
+Verification
+============
+
+The testbench ``tb/txg_tb.sv`` (module ``txg_tb``) checks ``txg_top`` at its
+ports against *Interface and registers*. It instantiates the design once as
+``dut``, with no parameter overrides, and surrounds it with models of the
+link controller, the descriptor source, the transmit pipeline and an APB
+master. Every model follows the rules of that page, and every check is made
+from what is seen at the ports. The bench never looks inside the design.
+
+Running the bench
+-----------------
+
+Build the bench with Verilator from the project root, then choose a run with
+``+test=NAME``:
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module txg_tb rtl/txg_pkg.sv -y rtl -y rtl/models tb/txg_tb.sv
+   obj_dir/Vtxg_tb +test=workload +period_ns=1.041667
+
+The same sources run in the team's simulator (see ``tools/``).
+
+=====================  =====================================================
+plusarg                effect
+=====================  =====================================================
+``+test=NAME``         selects one of the twelve runs below (default workload)
+``+period_ns=P``       ``core_clk`` period in ns (default 1.041667)
+``+seed=N``            seeds the bench's own random streams (default 1)
+``+trace_idle``        prints the state of the engine at each idle cycle of
+                       the workload window
+=====================  =====================================================
+
+``apb_clk`` has a 10 ns period and starts 3.37 ns after time zero, so its
+edges drift against ``core_clk``. A run prints its progress with the core
+cycle in brackets, and its last line is ``BENCH PASS``. The first failed
+check prints ``BENCH FAIL`` with the reason, cycle and time, and stops the
+run with ``$fatal``. A watchdog ends every run after 40 to 160 us of simulated
+time. All twelve runs take under 15 s together.
+
+The bench draws its random numbers from its own generators, so a run is
+repeatable in any simulator for a given seed. Until ``core_rst_n`` has been
+seen low at a ``core_clk`` edge, no output is judged, so the design can
+start from any state.
+
+Models
+------
+
+=====================  =====================================================
+model                  behaviour
+=====================  =====================================================
+link                   Takes D2H reads and answers each on H2D after a
+                       delay drawn from a window of at least 4 cycles. Each
+                       answer gets its own cycle inside the window, so that
+                       the round trip never exceeds the window and at most
+                       one response is sent per cycle. Line data is a
+                       function of the byte address. It can answer with
+                       retries (random, or several in a row on one tag),
+                       send responses for another engine and stray data for
+                       idle queues, hold all answers and release them in
+                       order, one per cycle, and favour one SRAM bank of one
+                       slice. It returns a pool of credits on
+                       ``d2h_crd_rtn`` and one more for every read.
+descriptor source      Presents the descriptors of up to four packets of
+                       different queues interleaved, never drops
+                       ``desc_valid`` while waiting, and puts noise on the
+                       reserved bits and on ``desc_data`` while idle.
+stream sink            Drives ``tx_tready`` always high, at random, or with
+                       long stalls, and checks every beat taken.
+APB master             Runs in ``apb_clk`` and checks each access.
+engine model           Applies the drop rules to every descriptor taken and
+                       keeps, per queue, the packets expected on ``tx_*``,
+                       the lines expected on D2H and the expected counters.
+=====================  =====================================================
+
+After a core reset the models follow the integration rules. The link drops
+every read made before the reset, returns no credit or response until 16
+cycles after the release, and starts its credits from zero. The source
+withdraws the waiting descriptor and starts each queue again at the first
+descriptor of its packet. The sink drops an open packet.
+
+Checks
+------
+
+These checks run in every cycle of every run once the core reset has acted.
+
+=====================  =====================================================
+interface              checks
+=====================  =====================================================
+D2H                    A credit is held for every read. The address is line
+                       aligned. ``d2h_tag[11:10]`` is the ENGINE value. A
+                       tag is not reused while its read is outstanding. A
+                       reissue repeats the address of its tag. A new read
+                       is the next unread line of the queue named by the
+                       tag, in descriptor order, with ring indexes in ring
+                       order. No packet starts while ``CTRL.ENABLE`` is
+                       clear. No new line is sent while a retry has waited
+                       more than 32 cycles.
+stream                 Each beat continues the open packet or starts the
+                       next packet of some queue, byte for byte, with
+                       ``tx_tkeep``, ``tx_tlast`` and ``tx_tdest`` exact and
+                       zero bytes where ``tx_tkeep`` is low. A beat and
+                       ``tx_tvalid`` hold until ``tx_tready`` takes them.
+reset                  ``desc_ready``, ``d2h_valid`` and ``tx_tvalid`` are
+                       low from the first ``core_clk`` edge with the reset
+                       asserted to 4 cycles after the release.
+APB                    Every access ends within 10 ``apb_clk`` cycles,
+                       ``apb_pslverr`` is as expected, the read data of a
+                       failed read is zero, and ``apb_pready`` is low from the
+                       fourth ``apb_clk`` edge of the APB reset.
+=====================  =====================================================
+
+At the end of each phase the bench waits until every packet has left and
+every credit is back, then reads ``STATUS`` (IDLE set, the credit count
+equal to the bench's own count) and all seven counters, which must match
+exactly. It then clears them with a write of random data.
+
+Runs
+----
+
+The findings named below are those of *Design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 36 12
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - workload
+     - All 32 queues kept backlogged with packets of aligned whole-line buffers of 2 to 8 lines, a round trip of 100 to 200 cycles, 512 credits and ``tx_tready`` high.
+     - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. Any idle cycle in the window fails. All drop and retry counters stay zero.
+     - DR-1, DR-5, DR-15
+   * - latency
+     - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle.
+     - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet.
+     - DR-3
+   * - retry
+     - Single retries (12%), then a storm (50%, with tags retried up to 24 times running, and backpressure), then about 110 held reads answered with retries in consecutive cycles, then retries with one credit returned about every 25 cycles.
+     - Order and data stay exact, every retry is reissued with its own tag and address, and ``RETRIES`` is exact.
+     - DR-13
+   * - errors
+     - Bad addresses (unmapped, unaligned, high bits set) and writes to STATUS and ID. Descriptors for queues 32 to 63. Responses for other engines, some on live slots. Stray data for idle queues. A response for another engine in every cycle for 65,540 cycles. With the engine disabled, D + 2 one-line packets for queue 6, then one for queue 7.
+     - ``apb_pslverr`` with zero read data and no change. ``DROP_QUEUE``, ``DROP_ENGINE`` and ``DROP_STRAY`` exact, and later packets whole. ``DROP_ENGINE`` stops at 0xFFFF. With the engine disabled, the port takes exactly D + 1 descriptors, after which ``desc_ready`` stays low and queue 7's descriptor waits. ``STATUS.IDLE`` stays set.
+     - DR-2
+   * - limits
+     - A pool of 2,047 credits. Packets of R + 1 lines (three buffers, one buffer at offset 63, a length of 0xFFFF), of D + 2 and D + 4 descriptors, too long at the second buffer, zero-length descriptors inside a packet, and empty packets. The longest legal packets: R lines in D + 1 descriptors, R lines in D buffers and a zero-length end, R lines at offset 63. A 2,048-byte buffer ended by a zero-length descriptor.
+     - ``STATUS`` shows 2,047 credits. ``DROP_LONG`` and ``DROP_EMPTY`` exact, no line of a dropped packet is read, and later packets of the queue are whole. The 2,048-byte packet ends with ``tx_tlast`` on beat 32 and its queue goes on.
+     - DR-2, DR-17
+   * - core_reset
+     - Traffic with retries and backpressure. A core reset right after descriptor A of a three-descriptor packet is taken, with APB accesses during the reset and one in the first ``apb_clk`` cycle after it. A second reset of minimum length during a retry storm, after which the link returns no credit for 400 cycles while the engine is already enabled.
+     - The source starts again at A, and the stream holds A, B, C, never B, C. Accesses in reset end with ``apb_pslverr``. The first access after the release either fails and changes nothing, or works. Registers and counters are back to reset values, and traffic after each reset is exact.
+     - DR-6, DR-7
+   * - apb_reset
+     - Traffic, then APB resets of minimum length cutting a read and a write, an APB reset between accesses, and ENGINE writes (1 to 2) cut in each of their first four cycles.
+     - Core traffic is unharmed, CTRL and ENGINE keep their values, the first access after each reset works, and a cut ENGINE write leaves 1 or 2.
+     - reset of one domain
+   * - resets
+     - A random start with both resets high, then both together at minimum length. Each reset alone and both in either order, in traffic. Then an ENGINE write (1 to 2) with the APB reset, the core reset or both asserted in each ``apb_clk`` cycle of the transfer.
+     - Reset values of every register, the reset rule for the outputs at minimum lengths, and traffic after each reset. In the sweep, ENGINE reads 1 or 2 after an APB reset, 0 after both, and 0 after a core reset that ended the write with ``apb_pslverr``.
+     - minimum lengths, crossing
+   * - engine
+     - ENGINE writes while enabled, while disabled with reads held, and while disabled and idle with packets stored. Responses with the old number, some on live slots.
+     - ``apb_pslverr`` and the old number while enabled or busy. A write while disabled and idle works, and later tags carry the new number. ``DROP_ENGINE`` exact.
+     - DR-8
+   * - banks
+     - For each slice in turn, its eight queues busy, with the link answering lines of one bank of that slice back to back and changing bank every 48 cycles.
+     - Nothing lost or reordered.
+     - DR-9
+   * - backpressure
+     - First ``tx_tready`` low until every slice holds complete packets, then high. Then 220 packets on all queues, ``tx_tready`` at 50% with stalls of 50 to 400 cycles, and 3% retries.
+     - While every slice holds a complete packet, grants rotate over the slices. AXI hold rules, no interleaving, order and data exact.
+     - DR-4
+   * - mixed
+     - Three rounds of random traffic with random offsets and lengths, unknown queues, empty and over-long packets, retries and storms, injected responses, gaps on the descriptor port, backpressure, and ``CTRL.ENABLE`` cleared for 300 cycles.
+     - Everything above, with exact counters.
+     - DR-14
+
+Known gaps
+----------
+
+Only ``DROP_ENGINE`` is driven to saturation, because it is the one counter
+that the bench can step in every cycle. An event and a clearing write in the same cycle are not arranged, because the
+bench does not know in which ``core_clk`` cycle a write lands. A zero-length
+descriptor without end of packet is never sent to a queue that is
+discarding the rest of an over-long packet, because the specification does
+not say which counter it goes to. Stray data is sent only to queues that
+carry no traffic, so that no allocation can be on its way to the same slot.
