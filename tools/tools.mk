@@ -48,3 +48,16 @@ equiv_run = EQUIV='$(EQUIV)' EQUIV_REF='$(EQUIV_REF)' python3 $(EQUIV_SCRIPT) \
 
 build/%/equiv/inputs.sha256: build/%/synth/inputs.sha256 FORCE
 	@$(call when_changed,$@,$(call equiv_inputs,$*),$(call equiv_settings,$*),$(call equiv_run,$*))
+
+# Equivalence of a placed level, scan held off
+# The placed netlist has scan flops and stitched chains, so scan_out is
+# driven only by the netlist and is taken off both sides.
+equiv_placed_dir = build/$1/equiv_placed
+equiv_placed_run = mkdir -p $(equiv_placed_dir) && EQUIV='$(EQUIV)' EQUIV_REF='$(EQUIV_REF)' python3 $(EQUIV_SCRIPT) \
+	--top $1 --files $(synth_dir)/files.f --netlist build/$1/place/placed.v --stages $(synth_dir)/stages \
+	--work $(equiv_placed_dir) --threads $(SYNTH_THREADS) --remove-port scan_out \
+	$(foreach m,$(MACROS_$1),--macro $m) $(foreach b,$(BLACKBOXES_$1),--blackbox $b) \
+	$(foreach c,$(CLOCKS_$1),--clock $c) $(foreach h,$(HOLDS_$1),--hold $h) 2>&1 | tee $(equiv_placed_dir)/equiv.log
+
+build/%/equiv_placed/inputs.sha256: build/%/place/inputs.sha256 FORCE
+	@$(call when_changed,$@,build/$*/place/placed.v $(EQUIV_SCRIPT),$(call equiv_settings,$*),$(call equiv_placed_run,$*))
