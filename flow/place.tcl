@@ -39,6 +39,7 @@ report_design_area
 # save the stage
 write_db $out_dir/placed.odb
 write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v
 
 # write the views that the parent places and times, for a partition
 if {$write_views} {

@@ -7,6 +7,41 @@ synth = "build/txg_req/synth/txg_req.v"
 def = "build/txg_req/final/txg_req.def"
 gds = "build/txg_req/final/txg_req.gds"
 
+# port budgets, derived from the top floorplan in the plan
+# every other port, scan and reset included
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+# D2H request straight to the top's west ports
+[[timing.port]]
+name = "d2h_*"
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+# to the top's descriptor skid
+[[timing.port]]
+name = "desc_ready"
+modes = ["func"]
+output_pct = [0, 40]
+# status to the register file
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+output_pct = [0, 40]
+# allocation records to the slices, up to the east column
+[[timing.port]]
+name = "alloc_*"
+modes = ["func"]
+output_pct = [0, 75]
+# slot releases from the slices
+[[timing.port]]
+name = "free_*"
+modes = ["func"]
+input_pct = [0, 60]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txg_req.func.sdc"]

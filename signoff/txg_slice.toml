@@ -7,6 +7,56 @@ synth = "build/txg_slice/synth/txg_slice.v"
 def = "build/txg_slice/final/txg_slice.def"
 gds = "build/txg_slice/final/txg_slice.gds"
 
+# port budgets, derived from the top floorplan in the plan
+# every other port, scan and reset included
+[[timing.port]]
+name = "*"
+input_pct = [0, 15]
+output_pct = [0, 25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+# H2D bus from the top's register at the west edge, up to a slice away
+[[timing.port]]
+name = "h2d_*"
+modes = ["func"]
+input_pct = [0, 75]
+# allocation records from the request partition
+[[timing.port]]
+name = "alloc_*"
+modes = ["func"]
+input_pct = [0, 60]
+# stream to the east strip; tx_tready comes back from a top flop
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 70]
+# feedthrough, launched by the neighbour's or the top's register
+[[timing.port]]
+name = "thru_in_fwd*"
+modes = ["func"]
+input_pct = [0, 30]
+# ready wire back to the west slice
+[[timing.port]]
+name = "thru_out_back"
+modes = ["func"]
+output_pct = [0, 35]
+# slot releases to the request partition
+[[timing.port]]
+name = "free_*"
+modes = ["func"]
+output_pct = [0, 75]
+# event pulse to the register file
+[[timing.port]]
+name = "cfg_stray"
+modes = ["func"]
+output_pct = [0, 75]
+# reset from the top's registered tree
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_pct = [0, 30]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txg_slice.func.sdc"]

@@ -1,0 +1,120 @@
+# TXG transmit gather engine
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LEVELS := txg_slice txg_req txg_top
+LEVEL ?= $(LEVELS)
+
+# Core period for the build, in ps
+# The base is built against the 1.0 GHz revision's period. Sign-off of the
+# base must run without this variable (env -u CORE_PERIOD_PS), so that the
+# constraints fall back to 960 MHz.
+CORE_PERIOD_PS ?= 1000
+export CORE_PERIOD_PS
+
+# RTL of each level, package first
+# A level reads its own modules and the shared ones (wrappers and
+# synchronizers). The top reads the partitions' top modules for their ports.
+RTL_PACKAGE := rtl/txg_pkg.sv
+RTL_SHARED = $(filter-out rtl/txg_pkg.sv rtl/txg_slice% rtl/txg_req% rtl/txg_top%,$(sort $(wildcard rtl/*.sv)))
+RTL_txg_slice = $(RTL_PACKAGE) $(RTL_SHARED) $(sort $(wildcard rtl/txg_slice*.sv))
+RTL_txg_req = $(RTL_PACKAGE) $(RTL_SHARED) $(sort $(wildcard rtl/txg_req*.sv))
+RTL_txg_top = $(RTL_PACKAGE) $(RTL_SHARED) $(sort $(wildcard rtl/txg_top*.sv)) rtl/txg_slice.sv rtl/txg_req.sv
+
+# Constraints read by synthesis
+SDC_txg_slice = constraints/txg_slice.func.sdc constraints/txg_slice.ports.sdc
+SDC_txg_req = constraints/txg_req.func.sdc constraints/txg_req.ports.sdc
+SDC_txg_top = constraints/txg_top.func.sdc constraints/txg_top.ports.sdc
+
+# SRAM macros, hardened blocks and clocks
+MACROS_txg_slice = fakeram7_64x256
+MACROS_txg_req = fakeram_256x128 fakeram_256x64
+BLACKBOXES_txg_top = txg_slice txg_req
+CLOCKS_txg_slice = core_clk
+CLOCKS_txg_req = core_clk
+CLOCKS_txg_top = core_clk apb_clk
+HOLDS_txg_slice = scan_en=0
+HOLDS_txg_req = scan_en=0
+HOLDS_txg_top = scan_en=0 test_mode=0
+
+# The reset synchronizers of the top are its only flip-flops without scan.
+ASYNC_FLOPS_txg_top = yes
+
+include tools/tools.mk
+include flow/stages.mk
+-include flow/backend.mk
+
+# Rerun a stage only when its inputs' content changes
+# $(call when_changed,STAMP,FILES,SETTINGS,COMMAND) hashes the files and the
+# settings, and runs the command only if the hash differs from the one that
+# the last good run stored in STAMP.
+stage_name = $(patsubst %/inputs,%,$(patsubst build/%.sha256,%,$1))
+when_changed = mkdir -p $(dir $1); \
+	hash=$$( { sha256sum $2; echo '$3'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $1 ] && [ "$$hash" = "$$(cat $1)" ]; then \
+	  echo "$(call stage_name,$1): up to date"; \
+	else \
+	  rm -f $1; echo "$(call stage_name,$1): running"; \
+	  $4 && echo $$hash > $1; \
+	fi
+
+# Cell counts of a synthesized level
+build/%/synth/counts.txt: build/%/synth/inputs.sha256 FORCE
+	@$(call when_changed,build/$*/synth/counts.sha256,build/$*/synth/$*.v scripts/count_cells.py,,\
+	  python3 scripts/count_cells.py build/$*/synth/$*.v > $@ && cat $@)
+
+.PHONY: all synth equiv equiv-placed model test ci early bench-check clean FORCE
+
+# Keep every stamp and result that a chain of pattern rules builds
+.SECONDARY:
+
+all: synth
+
+synth: $(foreach level,$(LEVEL),build/$(level)/synth/counts.txt)
+
+equiv: $(foreach level,$(LEVEL),build/$(level)/equiv/inputs.sha256)
+
+model:
+	model/run_models.sh
+
+test:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+equiv-placed: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/equiv_placed/inputs.sha256)
+
+# Sign-off groups that need only the sources, for each level
+# The three levels share one testbench, so the runs go side by side.
+SIGNOFF_FUNCTION ?= lock,design,bench
+bench-check:
+	@pids=; for level in $(LEVELS); do \
+	  echo "bench-check: $$level"; \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$$level.function \
+	    > build/$$level.function.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -n 4 build/$$level.function.log; \
+	  grep -q 'SIGNOFF \(PASS\|OPEN\|PARTIAL\)' build/$$level.function.log || status=1; done; exit $$status
+
+# Constraints and taps of every level before routing
+# The slice is read from its placed DEF, the others from their netlists.
+early: place
+	signoff run signoff/txg_slice.toml --early build/txg_slice/place/placed.def
+	signoff run signoff/txg_req.toml --early build/txg_req/synth/txg_req.v
+	signoff run signoff/txg_top.toml --early build/txg_top/synth/txg_top.v
+
+# Continuous integration
+ci: LEVEL = txg_slice
+ci:
+	mkdir -p build
+	$(MAKE) test
+	$(MAKE) bench-check
+	$(MAKE) synth LEVEL="$(LEVELS)"
+	$(MAKE) place LEVEL=txg_slice
+	$(MAKE) check-floorplan LEVEL=txg_slice
+	$(MAKE) equiv-placed LEVEL=txg_slice
+	$(MAKE) early LEVEL=txg_slice
+
+clean:
+	rm -rf $(foreach level,$(LEVEL),build/$(level))
+
+FORCE:
