@@ -1,6 +1,7 @@
 # Platform and design setup
 
 set flow_dir [file dirname [file normalize [info script]]]
+source [file join [file dirname $flow_dir] tools pnr_hooks.tcl]
 set platform_dir $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set block_views {}

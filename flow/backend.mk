@@ -1,0 +1,95 @@
+# Back-end stages
+
+PNR_THREADS ?= 4
+PYTHON_EXE ?= python3
+VIEW_CORNERS = SS TT FF
+
+timed = /usr/bin/time -v -o $1/resources.txt
+
+# Clock tree, SRAM taps and timing repair of one level
+cts_dir = build/$1/cts
+cts_inputs = build/$1/place/placed.odb $(SDC_$1) flow/cts.tcl $(call layout_scripts,$1)
+cts_run = mkdir -p $(cts_dir) && LEVEL=$1 PLACED_DB=build/$1/place/placed.odb SDC=constraints/$1.func.sdc STAGE_DIR=$(cts_dir) \
+	$(call timed,$(cts_dir)) $(PNR) -threads $(PNR_THREADS) -exit flow/cts.tcl 2>&1 | tee $(cts_dir)/cts.log
+
+build/%/cts/inputs.sha256: build/%/place/inputs.sha256 FORCE
+	@$(call when_changed,$@,$(call cts_inputs,$*),$(call layout_settings,$*),$(call cts_run,$*))
+
+# Global and detailed routing, fill, the final netlist and parasitics
+route_dir = build/$1/route
+final_dir = build/$1/final
+route_inputs = $(cts_dir)/cts.odb $(SDC_$1) flow/route.tcl $(call layout_scripts,$1)
+route_run = mkdir -p $(route_dir) $(final_dir) && LEVEL=$1 CTS_DB=$(cts_dir)/cts.odb SDC=constraints/$1.func.sdc \
+	STAGE_DIR=$(route_dir) FINAL_DIR=$(final_dir) \
+	$(call timed,$(route_dir)) $(PNR) -threads $(PNR_THREADS) -exit flow/route.tcl 2>&1 | tee $(route_dir)/route.log
+
+build/%/route/inputs.sha256: build/%/cts/inputs.sha256 FORCE
+	@$(call when_changed,$@,$(call route_inputs,$*),$(call layout_settings,$*),$(call route_run,$*))
+
+# GDS of the routed level, with the partitions' own GDS at the top
+final_macro_lefs = $(foreach macro,$(MACROS_$1),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(foreach block,$(BLACKBOXES_$1),build/$(block)/views/$(block).lef)
+final_macro_gds = $(foreach block,$(BLACKBOXES_$1),build/$(block)/final/$(block).gds)
+final_inputs = $(final_dir)/$1.def flow/finish.py $(call final_macro_lefs,$1) $(call final_macro_gds,$1)
+final_run = $(PYTHON_EXE) flow/finish.py --def $(final_dir)/$1.def --top $1 --platform $(PLATFORM_DIR) \
+	$(foreach lef,$(call final_macro_lefs,$1),--macro-lef $(lef)) $(foreach gds,$(call final_macro_gds,$1),--macro-gds $(gds)) \
+	--output $(final_dir)/$1.gds 2>&1 | tee $(final_dir)/finish.log
+
+build/%/final/inputs.sha256: build/%/route/inputs.sha256 FORCE
+	@$(call when_changed,$@,$(call final_inputs,$*),platform=$(PLATFORM_DIR),$(call final_run,$*))
+
+# The top streams the partitions' GDS and abstracts.
+build/txg_top/final/inputs.sha256: $(foreach block,$(BLACKBOXES_txg_top),build/$(block)/final/inputs.sha256 build/$(block)/views/inputs.sha256)
+
+# Abstract and one timing view a corner, each corner in a session of its own
+views_dir = build/$1/views
+views_inputs = $(final_dir)/$1.odb $(foreach corner,$(VIEW_CORNERS),$(final_dir)/$1.$(call lower,$(corner)).spef) \
+	$(SDC_$1) flow/views.tcl $(call layout_scripts,$1)
+views_corner = LEVEL=$1 CORNER=$2 FINAL_DB=$(final_dir)/$1.odb SPEF=$(final_dir)/$1.$(call lower,$2).spef STAGE_DIR=$(views_dir) \
+	$(PNR) -threads $(PNR_THREADS) -exit flow/views.tcl 2>&1 | tee $(views_dir)/views_$(call lower,$2).log
+views_run = mkdir -p $(views_dir) $(foreach corner,$(VIEW_CORNERS),&& $(call views_corner,$1,$(corner)))
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$1)))
+
+build/%/views/inputs.sha256: build/%/route/inputs.sha256 FORCE
+	@$(call when_changed,$@,$(call views_inputs,$*),$(call layout_settings,$*),$(call views_run,$*))
+
+PARTITIONS = $(filter txg_slice txg_req,$(LAYOUT_LEVEL))
+
+.PHONY: cts route final views measure measure-flat
+
+cts: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/cts/inputs.sha256)
+
+route: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/route/inputs.sha256)
+
+final: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/final/inputs.sha256)
+
+views: $(foreach level,$(PARTITIONS),build/$(level)/views/inputs.sha256)
+
+# Own measurements of the routed levels
+UTILIZATION_txg_slice = 52
+UTILIZATION_txg_req = 54
+kit_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+measure_lefs = $(kit_lefs) $(foreach macro,$(MACROS_$1),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(foreach block,$(BLACKBOXES_$1),build/$(block)/views/$(block).lef)
+final_netlists = $(foreach level,$(LAYOUT_LEVEL),build/$(level)/final/$(level).v)
+
+measure: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/route/inputs.sha256)
+	python3 scripts/measure_vt.py $(final_netlists)
+	python3 scripts/measure_hold_buffers.py $(final_netlists)
+	$(foreach level,$(PARTITIONS),python3 scripts/measure_utilization.py build/$(level)/final/$(level).def \
+	  $(foreach lef,$(call measure_lefs,$(level)),--lef $(lef)) --target $(UTILIZATION_$(level)) &&) true
+	$(if $(filter txg_top,$(LAYOUT_LEVEL)),python3 scripts/measure_channels.py build/txg_top/final/txg_top.def \
+	  $(foreach lef,$(call measure_lefs,txg_top),--lef $(lef)) $(foreach block,$(BLACKBOXES_txg_top),--partition $(block)))
+
+# Flat timing of the top with every partition copy, a mode and a corner a run
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_COPIES = u_req=txg_req u_slice0=txg_slice u_slice1=txg_slice u_slice2=txg_slice u_slice3=txg_slice
+flat_spefs = - build/txg_top/final/txg_top.$(call lower,$1).spef \
+	$(foreach copy,$(FLAT_COPIES),$(word 1,$(subst =, ,$(copy))) build/$(word 2,$(subst =, ,$(copy)))/final/$(word 2,$(subst =, ,$(copy))).$(call lower,$1).spef)
+flat_run = CORNER=$2 MODE=$1 TOP=txg_top SDC=constraints/txg_top.$1.sdc NETLISTS="$(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/final/$(level).v)" \
+	SPEFS="$(call flat_spefs,$2)" MACRO_LIBS="$(foreach macro,$(sort $(MACROS_txg_slice) $(MACROS_txg_req)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
+	sta -no_splash -exit scripts/measure_flat_timing.tcl 2>&1 | tee build/txg_top/final/flat_$1_$(call lower,$2).log
+
+measure-flat: $(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/route/inputs.sha256)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)) &&)) true

@@ -1,0 +1,125 @@
+# Flat timing across the hierarchy
+
+# read the settings
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "flat timing: set $name"
+  }
+  return $default
+}
+set corner [setting CORNER]
+set mode [setting MODE]
+set insertion_limit [setting INSERTION_LIMIT_PS 595]
+set skew_limit [setting SKEW_LIMIT_PS 100]
+set clock_name [setting CLOCK core_clk]
+
+# the mean early and late arrival and the late one of a clock edge at a pin
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp "\\($::clock_name \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    error "flat timing: no rising $::clock_name arrival at [get_full_name $pin]"
+  }
+  return [list [expr {($early + $late) / 2.0}] $late]
+}
+
+proc measure {corner mode insertion_limit skew_limit} {
+  puts "flat timing: $mode mode at $corner"
+
+  # read the cells of the corner and the macros
+  set lib_dir [setting PLATFORM_DIR]/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
+                   SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
+      read_liberty $lib_dir/asap7sc7p5t_[string map [list % ${vt}_$corner] $group]
+    }
+  }
+  foreach library [setting MACRO_LIBS " "] {
+    read_liberty $library
+  }
+
+  # read every level's netlist and link the top
+  foreach netlist [setting NETLISTS] {
+    puts "flat timing: reading $netlist"
+    read_verilog $netlist
+  }
+  link_design [setting TOP]
+
+  # read the top's parasitics and those of each partition copy
+  foreach {path spef} [setting SPEFS " "] {
+    puts "flat timing: reading $spef for [expr {$path eq "-" ? "the top" : $path}]"
+    if {$path eq "-"} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
+  }
+  set ::clock_tree_built 1
+  read_sdc [setting SDC]
+  set_propagated_clock [all_clocks]
+
+  # report slack
+  set units [sta::unit_scale time]
+  set setup [expr {[sta::worst_slack_cmd max] / $units}]
+  set hold [expr {[sta::worst_slack_cmd min] / $units}]
+  report_checks -path_delay max -digits 1 -group_path_count 3
+  report_checks -path_delay min -digits 1 -group_path_count 3
+
+  # measure the tree at every register and SRAM clock pin
+  set registers [all_registers -clock [get_clocks $::clock_name] -edge_triggered -clock_pins]
+  set srams {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
+    lappend srams [get_pins [get_full_name $cell]/clk]
+  }
+  if {[llength $registers] == 0} {
+    error "flat timing: no register on $::clock_name"
+  }
+  set means {}
+  set latest 0.0
+  set latest_pin ""
+  foreach pin $registers {
+    lassign [clock_arrival $pin] mean late
+    lappend means $mean
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  set sram_means {}
+  foreach pin $srams {
+    lassign [clock_arrival $pin] mean late
+    lappend sram_means $mean
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+
+  # judge the figures
+  set failed 0
+  foreach {name value limit sense} [list setup_wns_ps $setup 0.0 min hold_wns_ps $hold 0.0 min \
+                                        insertion_ps $latest $insertion_limit max skew_ps $skew $skew_limit max] {
+    set pass [expr {$sense eq "min" ? $value >= $limit : $value <= $limit}]
+    puts [format "flat timing: %s/%s %s %.1f against %g: %s" $mode $corner $name $value $limit \
+      [expr {$pass ? "PASS" : "FAIL"}]]
+    if {!$pass} {
+      set failed 1
+    }
+  }
+  puts "flat timing: [llength $registers] registers, latest $latest_pin"
+  if {$sram_means ne {}} {
+    puts [format "flat timing: %d SRAM clock pins from %.1f to %.1f ps, registers from %.1f to %.1f ps" \
+      [llength $sram_means] [tcl::mathfunc::min {*}$sram_means] [tcl::mathfunc::max {*}$sram_means] \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
+  return $failed
+}
+
+if {[catch {measure $corner $mode $insertion_limit $skew_limit} failed]} {
+  puts "flat timing: ERROR $failed"
+  exit 2
+}
+exit $failed
