@@ -114,8 +114,11 @@ module txg_slice_framer
   logic [DEST_BITS-1:0]             spare_dest;
   logic                             last_taken;
   logic [AHEAD_BITS-1:0]            packets_ahead;
+  logic [AHEAD_BITS-1:0]            ahead_less;
+  logic [AHEAD_BITS-1:0]            ahead_more;
   logic [AHEAD_BITS-1:0]            ahead_kept;
   logic [AHEAD_BITS-1:0]            ahead_grown;
+  logic                             ahead_some;
 
   // place lines in the packet
   assign line_total = {1'b0, stream_fill} + line_bytes;
@@ -370,11 +373,14 @@ module txg_slice_framer
 
   // Count the packets whose last line is read but whose last beat has not
   // left. While one is counted the packet at the pins is fully read;
-  // otherwise it is the packet being framed. The late packet end only
-  // selects between two counts prepared ahead.
+  // otherwise it is the packet being framed. The late packet end and
+  // tx_tready only select among counts prepared ahead.
   assign last_taken  = tx_tvalid && tx_tready && tx_tlast;
-  assign ahead_kept  = packets_ahead - AHEAD_BITS'(last_taken);
-  assign ahead_grown = ahead_kept + AHEAD_BITS'(1);
+  assign ahead_less  = packets_ahead - AHEAD_BITS'(1);
+  assign ahead_more  = packets_ahead + AHEAD_BITS'(1);
+  assign ahead_kept  = last_taken ? ahead_less : packets_ahead;
+  assign ahead_grown = last_taken ? packets_ahead : ahead_more;
+  assign ahead_some  = last_taken ? packets_ahead != AHEAD_BITS'(1) : packets_ahead != '0;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -382,7 +388,7 @@ module txg_slice_framer
       tx_complete   <= 1'b0;
     end else begin
       packets_ahead <= packet_end ? ahead_grown : ahead_kept;
-      tx_complete   <= packet_end || ahead_kept != '0 || (cur_valid && cur_complete);
+      tx_complete   <= packet_end || ahead_some || (cur_valid && cur_complete);
     end
   end
 
