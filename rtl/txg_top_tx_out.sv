@@ -39,7 +39,8 @@ module txg_top_tx_out
   assign tx_tvalid = port_valid && port_rst_n;
   assign tx_tdata  = port_beat[LINE_BITS-1:0];
   assign tx_tkeep  = port_beat[LINE_BITS +: KEEP_BITS];
-  assign tx_tlast  = port_beat[LAST_BIT];
+  // The beat register has no reset, so LAST is qualified to be known after reset.
+  assign tx_tlast  = port_beat[LAST_BIT] && tx_tvalid;
   assign tx_tdest  = port_beat[LAST_BIT+1 +: DEST_BITS];
 
   // tx_tready reaches only the valids and the port register's enable

@@ -644,9 +644,10 @@ def find_netlist(level):
     candidates = [ROOT / "build" / level / "final" / f"{level}.v"]
     candidates += sorted((ROOT / "build" / level / "place").glob("*.v"))
     candidates += [ROOT / "build" / level / "place" / "placed.def"]
-    for candidate in candidates:
-        if candidate.exists():
-            return candidate
+    # take the newest, since a later placement makes the final netlist stale
+    found = [candidate for candidate in candidates if candidate.exists()]
+    if found:
+        return max(found, key=lambda candidate: candidate.stat().st_mtime)
     raise CheckError(f"no netlist of {level}: looked for " + ", ".join(str(c) for c in candidates))
 
 
@@ -738,10 +739,6 @@ def tool_command(variable):
     if not command:
         raise CheckError(f"{variable} names no command, and tools/tools.mk sets none")
     return shlex.split(command)
-
-
-def simulator():
-    return tool_command("SIM")
 
 
 def load_level(level, netlist, work, blocks):
@@ -894,8 +891,7 @@ def simulate(work, files, testbench, pattern):
     """Run a testbench and collect the fields of its result lines."""
     file_list = work / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files + [testbench]))
-    command = simulator() + ["-f", str(file_list), "--top", "tb", "-nospecify",
-                             "--threads", str(THREADS)]
+    command = [str(ROOT / "tools" / "sim_gates.sh"), str(file_list), "tb"]
     log("simulating: " + " ".join(command))
     run = subprocess.run(command, cwd=work, capture_output=True, text=True)
     (work / "sim.log").write_text(run.stdout + run.stderr)
@@ -912,7 +908,7 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a level.")
     parser.add_argument("level", help="module name of the level (txg_slice, txg_req, txg_top)")
     parser.add_argument("--netlist", type=Path,
-                        help="netlist or DEF (default: the final netlist, else the placed one)")
+                        help="netlist or DEF (default: the newest final or placed one)")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
                         help="netlist of a hardened block")
     parser.add_argument("--chains", type=int, help="chain count (default: from the package)")

@@ -118,7 +118,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
     parser.add_argument("level", help="module name of the level (txg_slice, txg_req, txg_top)")
     parser.add_argument("--netlist", type=Path,
-                        help="netlist or DEF (default: the final netlist, else the placed one)")
+                        help="netlist or DEF (default: the newest final or placed one)")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
                         help="netlist of a hardened block")
     parser.add_argument("--controls", help="comma-separated control outputs (default: the level's list)")
