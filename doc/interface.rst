@@ -22,12 +22,12 @@ sizes follow from it.
 =====================  =======  ===========================================
 name                   value    rule
 =====================  =======  ===========================================
-``QUEUES_PER_SLICE``   8        Q, 4 to 10
-queues                 32       4Q; queue q is served by slice q mod 4
-local queue            0 to 7   q div 4
-ring size R            32       floor(256 / Q) slots per queue
-FIFO depth D           8        floor(256 / 4Q) descriptors per queue
-longest packet         32       R lines and D + 1 = 9 descriptors
+``QUEUES_PER_SLICE``   4        Q, 4 to 10
+queues                 16       4Q; queue q is served by slice q mod 4
+local queue            0 to 3   q div 4
+ring size R            64       floor(256 / Q) slots per queue
+FIFO depth D           16       floor(256 / 4Q) descriptors per queue
+longest packet         64       R lines and D + 1 = 17 descriptors
 =====================  =======  ===========================================
 
 Ports
@@ -208,8 +208,8 @@ Throughput. The engine sustains one line in and one beat out per cycle:
   credits from the link to cover it;
 - ``tx_tready`` high.
 
-One queue alone is limited to R lines per round trip (32 lines in 200 cycles
-is 16% of line rate). Buffers of one line run at half rate, because each
+One queue alone is limited to R lines per round trip (64 lines in 200 cycles
+is 32% of line rate). Buffers of one line run at half rate, because each
 descriptor costs one write and one read of the single-port descriptor store.
 
 Registers

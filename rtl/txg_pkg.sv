@@ -2,7 +2,7 @@
 package txg_pkg;
 
   // sizing
-  localparam int QUEUES_PER_SLICE = 8;
+  localparam int QUEUES_PER_SLICE = 4;
   localparam int SLICES           = 4;
   localparam int QUEUES           = SLICES * QUEUES_PER_SLICE;
   localparam int SLOTS            = 256;

@@ -7,6 +7,7 @@ module txg_tb;
 
   // sizes
   localparam int NQ    = QUEUES;
+  localparam int QUEUE_IDS = 64;
   localparam int R     = RING;
   localparam int D     = FIFO_DEPTH;
   localparam int TAGS  = 1 << TAG_BITS;
@@ -269,9 +270,13 @@ module txg_tb;
   int             open_descs    [NQ];
   int             open_lines    [NQ];
   bit             discarding    [NQ];
-  expected_packet expected      [NQ][$];
-  line_t          pending_lines [NQ][$];
   int             expected_count [COUNTERS];
+
+  // The simulator pops from an unloaded copy of the element when a queue
+  // array's size is not a power of two, so these arrays span every queue
+  // number of the descriptor field.
+  expected_packet expected      [QUEUE_IDS][$];
+  line_t          pending_lines [QUEUE_IDS][$];
 
   bit   enable_allowed = 0;
   int   engine_number  = 0;
@@ -1317,7 +1322,8 @@ module txg_tb;
     add_random_buffer(p, 24, 0, 24 * 64, 1'b1);
     measure_latency(p, "24_lines");
 
-    p = new_packet(22);
+    // a high queue of slice 2
+    p = new_packet(NQ - 10);
     add_random_buffer(p, 24, 17, 1500, 1'b1);
     measure_latency(p, "24_lines_offset");
 
@@ -1411,7 +1417,7 @@ module txg_tb;
     reg_expect(A_ENGINE, 32'h3, 32'h1);
 
     note("unknown queues, other engines' responses and stray data");
-    for (int q = 28; q < NQ; q++) stray_queue[q] = 1;
+    for (int q = NQ - 4; q < NQ; q++) stray_queue[q] = 1;
     cfg_interleave = 3;
     cfg_wrong_pm   = 40;
     cfg_wrong_live = 1;
@@ -1484,6 +1490,8 @@ module txg_tb;
   task automatic run_limits();
     source_packet p;
     longint unsigned a;
+    int third_lines = R / 3 + 1;
+    int half_lines  = R / 2 + 4;
 
     cfg_credit_pool = 2047;
     power_on();
@@ -1498,13 +1506,13 @@ module txg_tb;
     add_random_buffer(p, 2, 0, 128, 1'b1);
     push(p);
     p = new_packet(3);
-    for (int i = 0; i < 3; i++) add_random_buffer(p, 11, 0, 11 * 64, i == 2);
+    for (int i = 0; i < 3; i++) add_random_buffer(p, third_lines, 0, third_lines * 64, i == 2);
     push(p);
     push(random_packet(3, R, 2));
 
     // one line too many at the largest offset, then the largest length
     p = new_packet(3);
-    add_random_buffer(p, 33, 63, 31 * 64 + 2, 1'b1);
+    add_random_buffer(p, R + 1, 63, (R - 1) * 64 + 2, 1'b1);
     push(p);
     p = new_packet(3);
     add_random_buffer(p, 1, 5, 16'hFFFF, 1'b1);
@@ -1513,8 +1521,8 @@ module txg_tb;
 
     // too long at the second buffer, with the rest of the packet discarded
     p = new_packet(11);
-    add_random_buffer(p, 20, 0, 20 * 64, 1'b0);
-    add_random_buffer(p, 20, 0, 20 * 64, 1'b0);
+    add_random_buffer(p, half_lines, 0, half_lines * 64, 1'b0);
+    add_random_buffer(p, half_lines, 0, half_lines * 64, 1'b0);
     add_random_buffer(p, 1, 0, 64, 1'b0);
     add_random_buffer(p, 1, 9, 30, 1'b1);
     push(p);
@@ -1544,32 +1552,38 @@ module txg_tb;
     push(p);
     push(random_packet(13, R, 2));
 
-    // longest legal packets
+    // longest legal packets, R lines over D + 1 buffers and over D buffers
     p = new_packet(14);
-    for (int i = 0; i < D + 1; i++) add_random_buffer(p, i < 5 ? 4 : 3, 0, (i < 5 ? 4 : 3) * 64, i == D);
+    for (int i = 0; i < D + 1; i++) begin
+      int lines = R / (D + 1) + (i < R % (D + 1) ? 1 : 0);
+      add_random_buffer(p, lines, 0, lines * 64, i == D);
+    end
     push(p);
     p = new_packet(14);
-    for (int i = 0; i < D; i++) add_random_buffer(p, 4, 1, 3 * 64 + 2, 1'b0);
+    for (int i = 0; i < D; i++) begin
+      int lines = R / D + (i < R % D ? 1 : 0);
+      add_random_buffer(p, lines, 1, lines * 64 - 62, 1'b0);
+    end
     add_buffer(p, random_line_address(), 0, 1'b1);
     push(p);
     p = new_packet(15);
-    add_random_buffer(p, 32, 63, 31 * 64 + 1, 1'b1);
+    add_random_buffer(p, R, 63, (R - 1) * 64 + 1, 1'b1);
     push(p);
     p = new_packet(15);
-    add_random_buffer(p, 32, 0, 2048, 1'b1);
+    add_random_buffer(p, R, 0, R * 64, 1'b1);
     push(p);
 
-    // a 2,048-byte buffer ended by a zero-length descriptor
-    p = new_packet(16);
-    add_random_buffer(p, 32, 0, 2048, 1'b0);
+    // a buffer of R whole lines ended by a zero-length descriptor
+    p = new_packet(NQ / 2);
+    add_random_buffer(p, R, 0, R * 64, 1'b0);
     add_buffer(p, random_line_address(), 0, 1'b1);
     push(p);
-    push(random_packet(16, R, 3));
-    p = new_packet(16);
+    push(random_packet(NQ / 2, R, 3));
+    p = new_packet(NQ / 2);
     add_random_buffer(p, 3, 50, 100, 1'b0);
     add_buffer(p, random_line_address(), 0, 1'b1);
     push(p);
-    push(random_packet(16, R, 3));
+    push(random_packet(NQ / 2, R, 3));
 
     wait_drained(30000);
     if (expected_count[CNT_LONG] != 6 || expected_count[CNT_EMPTY] != 4)
@@ -1993,7 +2007,7 @@ module txg_tb;
     source_packet p;
     power_on();
     start_engine(2);
-    stray_queue[31] = 1;
+    stray_queue[NQ - 1] = 1;
     cfg_retry_pm   = 40;
     cfg_storm_pm   = 10;
     cfg_storm_max  = 5;
