@@ -42,7 +42,7 @@ routed level are covered from the first full layout pass on.
        and Q is at most 10 so that R is at least 25. A shared slot pool for
        jumbo frames was not taken, because the requirements fix one ring per
        queue.
-     - ``+test=limits``
+     - ``+test=limits``, which takes its packet sizes from R and D
    * - DR-3
      - An idle engine gets one 24-line packet whose lines return in order.
        Waiting for the whole packet sent its first beat at about cycle 34,
@@ -112,7 +112,9 @@ routed level are covered from the first full layout pass on.
      - serious
      - Each west slice carries its neighbour's H2D bus on its feedthrough,
        with pins at the same heights on both edges. The middle channel
-       carries control only.
+       carries control only. Interleaving the slice's pin bands brought a
+       trial global route of the slice from 633 to 201 overflowed tracks
+       (runs/002-first-layouts.rst).
      - global route of the top
    * - DR-11
      - Counted flops give about 6,000 um2 of cells per slice, 59 to 62%
@@ -120,7 +122,8 @@ routed level are covered from the first full layout pass on.
        against 54%.
      - serious
      - Outlines are derived from the cell and SRAM area, set from the first
-       synthesis and fixed at RTL freeze.
+       synthesis and fixed at RTL freeze. The slice is now 250.8 x 167.9 um,
+       and the request partition is sized from its netlist at 54%.
      - utilization script on each routed level
    * - DR-12
      - Every SRAM input needs 50 ps of hold, and a flop launches in about
@@ -129,7 +132,8 @@ routed level are covered from the first full layout pass on.
      - serious
      - Each SRAM is clocked from a tap about 45 ps early, and the HB delay
        cells are allowed.
-     - hold-buffer count of each level
+     - hold-buffer count of each level (658 in the first routed request
+       partition, runs/002-first-layouts.rst)
    * - DR-13
      - With only queues 0 and 4 active, the generator writes address-table
        bank 0 every cycle, and a retry waits without bound.
@@ -149,12 +153,16 @@ routed level are covered from the first full layout pass on.
      - minor
      - None in the design, because both limits follow from the ring size and
        the single-port store. The specification states them and the round
-       trip, and the workload keeps to them.
+       trip, and the workload keeps to them. At the build value Q = 4
+       (R = 64) one queue reaches 32%.
      - ``+test=workload``
    * - DR-16
      - About 9,130 slice flops do not fit eight chains of 1,100.
      - minor
      - The chain count of each level follows from its synthesized flop count.
+       The first synthesis gave the slice about 12,900 flops
+       (runs/001-queue-count.rst), so it has 12 chains, the request
+       partition 7 and the top 8, 63 in all.
      - scan shift simulation through every chain
    * - DR-17
      - A zero-length descriptor with end of packet left its packet without an
@@ -179,7 +187,9 @@ routed level are covered from the first full layout pass on.
      - serious
      - The zero-length end-of-packet descriptor becomes a mark record, which
        uses no slot, no ring credit and no read.
-     - ``+test=limits``
+     - ``+test=limits``, which builds the case from R. At Q = 4 it is a
+       4,096-byte buffer of 64 lines followed by a zero-length end-of-packet
+       descriptor.
    * - R2-2
      - Descriptors A, B and C form one packet, and A is taken before a core
        reset. After the reset, B and C would be sent as a valid frame.
@@ -195,12 +205,14 @@ routed level are covered from the first full layout pass on.
      - serious
      - The workload must show no idle cycle in its steady-state window before
        the netlist is frozen.
-     - ``+test=workload``, which fails on any idle cycle
+     - ``+test=workload``, which fails on any idle cycle. It fails now with
+       one idle cycle at Q = 4 (61.41 GB/s) and is listed as a miss in
+       ``tb/pending`` (runs/003-idle-cycles.rst).
    * - R2-4
      - Nothing before the freeze showed that 1.0 GHz could be reached within
        the ECO limits (3% of instances, no flop added).
      - serious
-     - Every level is built against 1000 ps and signed off at 1041.667 ps,
-       and the netlist is frozen only when analysis at 1000 ps shows that the
-       remaining violations fit the ECO limits.
-     - placed and routed timing runs at 1000 ps, recorded in ``runs/``
+     - Every level is built against 1,000 ps (``CORE_PERIOD_PS``) and signed
+       off at 1,041.7 ps, and the netlist is frozen only when analysis at
+       1,000 ps shows that the remaining violations fit the ECO limits.
+     - placed and routed timing runs at 1,000 ps, recorded in ``runs/``

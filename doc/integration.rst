@@ -11,7 +11,8 @@ Instantiation
 -------------
 
 The block has no parameters at instantiation. Its sizes are fixed in the
-netlist (Q = 8, 32 queues), and the ``ID`` register reports them. Connect the
+netlist (Q = 4, so 16 queues with rings of 64 lines and FIFOs of 16
+descriptors), and the ``ID`` register reports them. Connect the
 ports by name as *Interface and registers*, section Ports, lists them.
 
 .. list-table::
@@ -35,14 +36,16 @@ ports by name as *Interface and registers*, section Ports, lists them.
      - ``apb_clk``
    * - ``scan_in``, ``scan_out``
      - chip test controller
-     - one bit per scan chain (``ALL_CHAINS``)
+     - one bit per scan chain, 63 in all (``ALL_CHAINS``)
    * - ``scan_en``, ``test_mode``
      - chip test controller
      - tie both to 0 in functional operation
 
-In ``test_mode`` the block's synchronized resets are driven straight from
-``core_rst_n`` and ``apb_rst_n``, so the test controller controls them from
-the reset ports.
+Bits 7 to 0 of ``scan_in`` and ``scan_out`` belong to the top's chains (one
+clocked by ``apb_clk``, the others by ``core_clk``), bits 14 to 8 to the
+request partition, and bits 62 to 15 to slices 0 to 3, 12 bits each. In ``test_mode`` the block's
+synchronized resets are driven straight from ``core_rst_n`` and
+``apb_rst_n``, so the test controller controls them from the reset ports.
 
 Clocks
 ------
@@ -108,6 +111,15 @@ After a core reset the APB side may still see the core in reset for up to 3
 ``apb_clk`` cycles. An access in that window ends either with ``apb_pslverr``
 and no effect, or normally.
 
+Descriptors
+-----------
+
+The descriptor port is shared by all 16 queues. When a descriptor is to be
+stored in a queue whose FIFO is full, the block takes two more descriptors and
+then holds ``desc_ready`` low for every queue until that FIFO drains
+(*Interface and registers*, section Descriptors). A queue whose packets are
+slow to read can therefore hold up the descriptors of every other queue.
+
 Engine number
 -------------
 
@@ -127,9 +139,10 @@ straps, and your grid lands on them with vias from M8. The block uses M1 to M7,
 so the chip routes over it on M8 and M9 only. Its static IR drop of 3% counts
 from the M7 straps, and the drop of the chip's grid down to them comes on top.
 
-The signal pins sit on M4 and M6 on the west and east edges and on M5 and M7
-on the south edge, and ``core_clk`` is at the southwest corner. The LEF view
-gives their positions.
+The block's die is 727.9 x 364.0 um. The signal pins sit on M4 and M6 on the
+west and east edges and on M5 and M7 on the south edge, and ``core_clk`` is at
+the southwest corner. The LEF view gives the outline and the pin
+positions.
 
 Hand-off views
 --------------

@@ -319,8 +319,12 @@ Reference model
 
 ``model/txg_model.py`` works at the level of descriptors, packets and beats.
 It has no clock. You give an ``Engine`` the descriptors in port order, with
-its engine number and ``CTRL.ENABLE``, and it returns for each descriptor
-what became of it and keeps the counters. Every accepted packet records its
+its engine number, ``CTRL.ENABLE`` and its sizes, and it returns for each
+descriptor what became of it and keeps the counters. The sizes are given as
+``Sizes(Q)``, which derives the queues, R, D and D + 1 from Q by the rules of
+*Interface and registers*, section Parameters, and rejects a Q outside 4 to
+10. Its default is Q = 8 (R = 32, D = 8), not the build value of 4, so give
+``Sizes(4)`` to model the built engine. Every accepted packet records its
 line reads, with addresses and tags, and its queue's packet order.
 
 ============================  ==============================================
@@ -350,9 +354,13 @@ descriptors of its packet. A retry for a tag with no outstanding read is
 ignored and not counted by the model; the link never sends one.
 
 ``tests/test_model.py`` holds the directed cases: aligned and unaligned
-packets, a zero-length end of packet after a full 32-line ring (``tx_tlast``
-on beat 32), over-long packets by lines and by descriptors, zero-length
+packets, a zero-length end of packet after a full ring (``tx_tlast`` on the
+ring's last beat), over-long packets by lines and by descriptors, zero-length
 descriptors without end of packet, empty packets, unknown queues, counter
 saturation and clear on write, register errors, credits, responses, the
-throughput figures (61.44 GB/s at 960 MHz, 64 GB/s at 1.0 GHz, 16% for one
-queue with a 200-cycle round trip) and the counterexamples above.
+throughput figures (61.44 GB/s at 960 MHz, 64 GB/s at 1.0 GHz, and R lines
+per round trip for one queue) and the counterexamples above. Most cases run
+at the model's default size, so their full ring is 32 lines and one queue
+reaches 16% at a 200-cycle round trip. At the build value the ring is 64
+lines and one queue reaches 32%. One case checks the unknown-queue limit at
+Q = 4.

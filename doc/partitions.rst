@@ -3,7 +3,9 @@ Partitions and their pins
 
 ``txg_top`` holds one request partition (``u_req``, module ``txg_req``) and
 four reassembly slices (``u_slice0`` to ``u_slice3``, module ``txg_slice``).
-The port lists are in ``rtl/txg_req.sv`` and ``rtl/txg_slice.sv``. Every
+The port lists are in ``rtl/txg_req.sv`` and ``rtl/txg_slice.sv``, and the
+edges and heights of the pins are given in *Block plan*, section Pin edges.
+Every
 partition input that carries a reset is synchronous, and every partition
 output is driven by a flip-flop unless this page says otherwise.
 
@@ -11,7 +13,11 @@ Request partition
 -----------------
 
 ``desc_*`` comes from the top's two-entry descriptor skid stage and is a
-plain valid/ready handshake. ``desc_ready`` is a flip-flop output.
+plain valid/ready handshake. ``desc_ready`` is a flip-flop output. It is low
+for a cycle after each descriptor taken, and it stays low while the
+descriptor at the pins is to be stored in a full FIFO. That descriptor waits
+at the head of the top's stage, which then takes two more descriptors from the
+port and stops.
 
 ``d2h_*`` goes straight to the top's ports. ``d2h_tag[11:10]`` is
 ``cfg_engine``. ``d2h_crd_rtn`` comes straight from its port, so the

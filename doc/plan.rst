@@ -21,7 +21,9 @@ Data flow
 A packet moves through the engine as follows.
 
 #. A descriptor enters on the south edge, passes the top's two-entry skid
-   stage and is written into its queue's FIFO in ``txg_req``.
+   stage and is written into its queue's FIFO in ``txg_req``. A descriptor
+   for a full FIFO waits at the head of the stage. The port takes two more
+   descriptors and then stops for every queue until that FIFO drains.
 #. Once a queue holds a whole packet (its end-of-packet descriptor is stored),
    the line-request generator splits the packet's buffers into 64-byte line
    reads. For each line it writes the address into the address table, sends
@@ -46,29 +48,32 @@ Parameters and numbering
 ------------------------
 
 ``QUEUES_PER_SLICE`` (Q) is the only sizing parameter. It stands in
-``rtl/txg_pkg.sv`` and is set within 4 to 10, because a ring must keep at least
-25 lines to carry a 1,518-byte frame at any offset. Every other size follows
-from it.
+``rtl/txg_pkg.sv`` and may be set within 4 to 10, because a ring must keep at
+least 25 lines to carry a 1,518-byte frame at any offset. Every other size
+follows from it. The build value is 4.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 14 64
 
    * - name
-     - at Q = 8
+     - at Q = 4
      - rule
    * - queues
-     - 32
+     - 16
      - 4Q, and queue q is served by slice q mod 4
    * - local queue
-     - 0 to 7
+     - 0 to 3
      - q div 4
    * - ring size R
-     - 32
+     - 64
      - floor(256 / Q) slots per local queue
    * - FIFO depth D
-     - 8
+     - 16
      - floor(256 / 4Q) descriptors per queue
+   * - longest packet
+     - 64 lines, 17 descriptors
+     - R lines and D + 1 descriptors
    * - slot
      - 8 bits
      - local queue times R plus the ring index
@@ -86,8 +91,15 @@ from it.
      - ``THRU_BITS`` wires west to east, one wire east to west
 
 Consecutive slots of a ring fall in consecutive banks, so the framer reads the
-four banks in turn while it walks a ring. A packet holds at most R lines and
-D + 1 descriptors.
+four banks in turn while it walks a ring.
+
+The value 4 was taken from the first synthesis, which was run at four values
+of Q (runs/001-queue-count.rst). The slice barely changes with Q, and the
+request partition grows with it. Q = 4 gave the smallest engine, 204,616
+cells against 210,132 at Q = 8, and so came nearest the planned 110,000
+cells. With R = 64 one queue alone reaches 64 lines per round trip, which is
+32% of line rate at a 200-cycle round trip, and an aligned packet of up to
+4,096 bytes fits its ring.
 
 Units
 -----
@@ -173,7 +185,8 @@ Top
 
 The top holds the H2D input register with the engine check and the slice
 decode, the descriptor skid stage, the arbiter with a two-entry buffer for each
-slice stream, the output register and skid, the APB3 interface with its
+slice stream (a slice's ready is high while its buffer has room), the output
+register and skid, the APB3 interface with its
 crossing into the core domain, the register file, and the reset synchronizers
 with a registered reset tree. SRAMs, clock gates and synchronizers stand behind
 wrappers.
@@ -184,9 +197,9 @@ Clocks and timing budgets
 ``core_clk`` enters at the southwest corner from the link controller.
 ``apb_clk`` enters on the south edge and is asynchronous to it.
 
-The flow builds every level against a 1000 ps period (``CORE_PERIOD_PS`` is
-1000), and the base signs off at 1041.667 ps. The base's setup uncertainty of
-31.25 ps is kept for both revisions.
+The flow builds every level against a 1,000 ps period (``CORE_PERIOD_PS`` in
+the ``Makefile``), and the base signs off at 1,041.7 ps. The base's setup
+uncertainty of 31.25 ps is kept for both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +209,8 @@ The flow builds every level against a 1000 ps period (``CORE_PERIOD_PS`` is
      - 960 MHz
      - 1.0 GHz
    * - period
-     - 1041.667 ps
-     - 1000 ps
+     - 1,041.667 ps
+     - 1,000 ps
    * - setup uncertainty (3% of the base period)
      - 31.25 ps
      - 31.25 ps
@@ -240,8 +253,8 @@ mean, so the registers of each interface hang on one branch of the trunk.
 Clock insertion. The cap of 595 ps from ``core_clk`` to any sink is split into
 250 ps for the top trunk, 310 ps for a partition tree and 35 ps of margin. A
 gated slice tree driven from the middle of the slice's west edge takes 280 to
-320 ps at SS. The trunk's longest branch to a partition runs about 650 um from
-the corner to the clock pins of slices 1 and 3 (see Floorplan). The trunk to
+320 ps at SS. The trunk's longest branch to a partition runs about 690 um from
+the corner to the clock pin of slice 1 (see Floorplan). The trunk to
 the farthest slice was estimated at about 240 ps at SS on a narrower top, so
 the first clock tree of the top must confirm this branch against its 250 ps
 before the partition pins are fixed. The trunk is routed on M5 to M7 with wide
@@ -323,35 +336,58 @@ utilization U::
 ``A_cells`` is the placed cell area on the routed database, which is the
 synthesized area grown by scan, the clock tree and timing and hold repair, and
 ``k`` is the aspect ratio. W and H are rounded to whole sites (0.054 um) and
-rows (0.27 um). The figures below are planned from counted flops. The first
-synthesis sets each outline, which is then fixed at RTL freeze, and the table
-in ``runs/`` holds the measured areas and outlines.
+rows (0.27 um).
+
+The first synthesis at Q = 4 gave these sizes (runs/001-queue-count.rst).
+The slice holds about 3,800 more flops than the 9,100 that were planned, and
+the top's stream buffers were not counted in the plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 38 16 32
+   :widths: 16 16 16 52
 
    * - level
-     - SRAM area
-     - cells, planned
-     - outline, planned
+     - cells
+     - flops
+     - note
    * - ``txg_slice``
-     - 8 x 33.25 x 46.8 = 12,449 um2
-     - 6,000 um2
-     - 231 x 154 um (k = 1.5)
+     - about 42,700
+     - about 12,900
+     - about 6,900 um2 of cells and 12,139 um2 of SRAM
    * - ``txg_req``
-     - 16.72 x 84 + 4 x 16.72 x 42 = 4,213 um2
-     - 4,100 um2
-     - 140 x 110 um
+     - about 15,500
+     - about 4,300
+     - grows with Q
    * - ``txg_top``
-     - five partitions
-     - about 3,000 um2
-     - 660 x 330 um (k = 2.0)
+     - about 17,400
+     - about 6,900
+     - the stream buffers take 4,672 flops
 
-For the slice, (12,449 + 6,000) / 0.52 gives 35,480 um2, and k = 1.5 gives
-231 x 154 um. For the request partition, (4,213 + 4,100) / 0.54 gives
-15,400 um2. Its height is set by the west column, as shown below, and its width
-follows.
+The outlines are set in ``flow/txg_slice.tcl``, ``flow/txg_req.tcl`` and
+``flow/txg_top.tcl``, and each is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - level
+     - die
+     - how it is set
+   * - ``txg_slice``
+     - 250.8 x 167.9 um (k = 1.5)
+     - fixed size, from the synthesized cell and SRAM area at 52%
+   * - ``txg_req``
+     - 97.2 um high, width from the netlist
+     - the flow reads the netlist's cell area, grows it by 1.25 and adds the
+       SRAM area (4,213 um2), and takes the core width at 54% for a core
+       height of 95.04 um
+   * - ``txg_top``
+     - 727.9 x 364.0 um (k = 2.0)
+     - fixed size, the partitions arranged from the sizes of their views
+
+The growth of 1.25 is the ratio of placed to synthesized cell area on the
+request partition routed in runs/002-first-layouts.rst (4,521 um2 against
+3,631 um2).
 
 Top arrangement
 ~~~~~~~~~~~~~~~
@@ -359,8 +395,8 @@ Top arrangement
 The slices form a 2x2 grid, all placed R0, with slice 0 at the northwest. The
 west column holds ``txg_req`` at the top and the southwest region of top logic
 below it (H2D register, descriptor stage, APB interface, register file and
-reset synchronizers). The east strip holds the arbiter, its stream buffers and
-the output register.
+reset synchronizers). The east strip holds the arbiter, its stream buffers,
+the output stage and the east reset synchronizer.
 
 ::
 
@@ -369,9 +405,9 @@ the output register.
    | (d2h west)  |  |                |  |                | strip|
    +-------------+  |                |  |                |      |
    |             |  |=H2D, thru in=> |  |=> thru out     | arb, |
-   | southwest   |  +----------------+--+----------------+ mux, |
+   | southwest   |  +----------------+--+----------------+ bufs,|
    | region      |    middle channel: control and clock  | out  |
-   | H2D reg,    |  +----------------+--+----------------+ regs |
+   | H2D reg,    |  +----------------+--+----------------+ stage|
    | desc, APB,  |  | slice 2        |  | slice 3        |      |
    | registers   |  |=H2D, thru in=> |  |=> thru out     |      |
    +-------------+--+----------------+--+----------------+------+
@@ -381,20 +417,16 @@ Every west slice takes two wide buses on its west edge: its own H2D bus, and
 the H2D bus of its east neighbour on ``thru_in_fwd``. Both come from the H2D
 register in the southwest region. A 12 um channel cannot carry even one of
 them along its length (see Channels), so the request partition must not stand
-beside these pins. Its bottom edge lies above the pin bands of slice 0, and
-both buses rise to slice 0 through the southwest region, which is top area.
-Slice 0 spans 171 to 325 um from the south edge and its bands take the lowest
-40 um, so ``txg_req`` spans 215 to 325 um. That is 110 um of height, and
-15,400 / 110 gives 140 um of width.
+beside these pins. The slices stand 10.8 um above the core's south edge. Slice
+0 spans about 192 to 360 um from the die's south edge, and its pin bands take
+its lowest 68 um, so ``txg_req``, 97.2 um high, sits at the top of the west
+column from about 266 um, and both buses rise to slice 0 through the
+southwest region, which is top area.
 
-The top's width is 5 + 140 + 12 + 231 + 12 + 231 + 30 = 661 um (west margin,
-west column, west channel, slice, middle channel, slice, east strip). Its
-height is 5 + 154 + 12 + 154 + 5 = 330 um. The east strip holds about 6,400
-flops (a two-entry buffer of 583 bits for each slice, and the output register
-and skid). As ``SDFHx1`` cells they take about 2,300 um2, which is 15 um of
-width at 50% over the strip's height. The other 15 um are left for the 2,332
-stream wires that arrive from the west and for the vertical merge of the two
-rows.
+Across the die the flow places the west margin, the request partition, a
+12 um channel, a slice, the 12 um middle channel, a slice and a 2 um gap. The
+east strip takes the rest of the 727.9 um width. Each partition's origin is
+rounded towards its west or south neighbour, so that no channel exceeds 12 um.
 
 Pin edges
 ~~~~~~~~~
@@ -425,36 +457,45 @@ never run along it.
      - southwest corner
      - ``core_clk``
    * - ``txg_slice``
-     - west, lowest 40 um
-     - ``h2d_*``, then ``thru_in_fwd`` and ``thru_out_back``
+     - west, lowest 68 um
+     - ``h2d_*`` interleaved with ``thru_in_fwd`` and ``thru_out_back``
    * - ``txg_slice``
-     - west, middle
+     - west, middle (84 um, M6)
      - ``core_clk``
    * - ``txg_slice``
-     - west, above the clock
-     - ``alloc_*``, ``free_*``, ``cfg_stray``, reset and scan
+     - east, lowest 68 um
+     - ``thru_out_fwd`` at the heights of ``h2d_*``, interleaved with
+       ``tx_*`` and ``thru_in_back`` at the heights of ``thru_in_fwd``
    * - ``txg_slice``
-     - east, lowest 43 um
-     - ``thru_out_fwd`` at the heights of ``h2d_*``, then ``tx_*`` and
-       ``thru_in_back`` at the heights of ``thru_in_fwd``
+     - south, 50 to 85 um
+     - ``alloc_*``, ``free_*``, ``cfg_stray``, reset and scan
    * - ``txg_req``
      - west
      - ``d2h_*``
    * - ``txg_req``
      - east
-     - ``alloc_*`` and ``free_*``
+     - ``alloc_*``, ``free_*`` and ``rty_*``
    * - ``txg_req``
      - south
-     - ``desc_*``, ``rty_*``, ``cfg_*``, clock, reset and scan
+     - ``desc_*``, ``cfg_*``, clock, reset and scan
 
-A slice's west band holds 521 H2D pins, 583 ``thru_in_fwd`` pins and
-``thru_out_back``, 1,105 in all. The band must stay within the lowest 40 um of
-the edge, or ``txg_req`` no longer fits beside slice 0. With a pin on every M4
-track (0.048 um) and on every second M6 track (0.128 um), less the M6 straps,
-the edge holds about 27 pins per um, which gives the 40 um. Pins on every
-second M4 track alone would take 106 um, nearly the whole edge. The east band holds 1,168 pins and
-needs about 43 um. The top's edge pins sit on M4 and M6 on the west and east
-edges and on M5 and M7 on the south edge.
+The slice's wide buses sit on pin slots taken from every second M4 track
+(0.096 um) and every second M6 track (0.128 um) from 3.6 um up, merged by
+height, which gives about 18 slots per um. On each side edge the two bands take
+alternate slots. ``h2d_*`` on the west and ``thru_out_fwd`` on the east take
+the same slots, so bit k of ``thru_out_fwd`` leaves at the layer and height at
+which the east neighbour's H2D bit k enters. ``thru_in_fwd`` enters one slot
+above its output bit, and the feedthrough runs straight across on M6 over the
+south row of macros. The west edge holds 1,105 pins and the east 1,168, which
+takes the edges up to about 68 um.
+
+The first arrangement, with the H2D pins and ``thru_in_fwd`` in separate bands,
+ran the feedthrough diagonally across the slice and overflowed 633 tracks at a
+trial global route. Interleaved bands brought the overflow to 201
+(runs/002-first-layouts.rst).
+
+The top's edge pins sit on M4 and M6 on the west and east edges and on M5 and
+M7 on the south edge.
 
 Channels
 ~~~~~~~~
@@ -504,14 +545,20 @@ Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~
 
 The slice's eight macros stand in two rows of four along its south and north
-edges, 107.1 um apart, which leaves a central band of 60.3 um between the rows
-for the rotator and framer. In each row the macros stand back to back in pairs
-(R0, then mirrored), so that every pin edge (M4) faces logic: a 25 um channel
-at the west and east ends and a shared 48 um channel in the middle, each
-opening into the central band. The input register sits at the west end and the
-output skid at the east end. The feedthrough runs on M6 over the macros, which
-block M1 to M4 only. Inside ``txg_req`` the macros also face their pin edges to
-logic.
+edges, each row 2.16 um off the core edge. In each row two macros face a
+shared pin channel of about 48 um in the west and two face one in the east,
+and the two in the middle stand back to back and abut. Banks 0 and 1 face the
+west channel, one above the other, and banks 2 and 3 the east one, so each
+first stage of the read multiplexer sits in the central band at its channel
+and the last stage between them, next to the framer. The input register sits
+at the west end and the output skid at the east end. The feedthrough runs on
+M6 over the macros, which block M1 to M4 only.
+
+In ``txg_req`` the address table stands in two stacks of two SRAMs whose pin
+edges face a shared channel, and the descriptor store backs onto the east
+stack with its pins towards the logic in the east. Stacked SRAMs stand
+2.16 um apart, because a top pin of the lower SRAM shorts to the supply of the
+one above when they abut (runs/002-first-layouts.rst).
 
 Partitions route on M1 to M6 and the top on M1 to M7.
 
@@ -542,39 +589,34 @@ In ``test_mode`` the synchronized resets are driven from the reset ports.
 
 A chain holds at most 1,100 flops and one clock, so a level needs at least
 ceil(flops / 1,100) chains. The top brings every chain to its own ``scan_in``
-and ``scan_out`` bit.
+and ``scan_out`` bit. The chain counts in ``rtl/txg_pkg.sv`` follow from the
+flops of the first synthesis (runs/001-queue-count.rst), and a change alters
+the width of ``scan_in`` and ``scan_out``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 36 24 24
+   :widths: 16 24 30 30
 
    * - level
-     - flops, planned
-     - chains in ``txg_pkg``
+     - flops
+     - chains
      - capacity
    * - ``txg_slice``
-     - about 9,100
-     - 12
+     - about 12,900
+     - 12 (``SLICE_CHAINS``)
      - 13,200
    * - ``txg_req``
-     - from the first synthesis
-     - 4
-     - 4,400
+     - about 4,300
+     - 7 (``REQ_CHAINS``)
+     - 7,700
    * - ``txg_top``
-     - about 7,400
-     - 6
-     - 6,600
+     - about 6,900
+     - 8 (``TOP_CHAINS``), 7 on ``core_clk`` and 1 on ``apb_clk``
+     - 8,800
    * - all
      -
-     - 58
+     - 63 (``ALL_CHAINS``)
      -
-
-The top's estimate is the east strip's 6,400 flops and about 1,000 in the
-southwest region (the H2D register of 526 bits, the descriptor stage, the APB
-interface and the register file). It already exceeds six chains, so expect the
-top to need seven. The chain counts are set again from each level's
-synthesized flop count before RTL freeze, and a change alters the width of
-``scan_in`` and ``scan_out``.
 
 Modes and corners
 -----------------
@@ -589,7 +631,7 @@ Modes and corners
      - ``scan_en``
      - ``test_mode``
    * - func
-     - 1041.667 ps, or 1000 ps in the revision
+     - 1,041.667 ps, or 1,000 ps in the revision
      - 10 ns
      - 0
      - 0
@@ -628,8 +670,8 @@ After freeze and sign-off at 960 MHz, the clock rises to 1.0 GHz by timing ECO
 rounds on the routed databases. Each round stays within these limits:
 
 - at most 3% of a level's instances sized, Vt-swapped, buffered or moved by
-  less than 5 um (about 600 in a slice, 570 in ``txg_req`` and 330 in the top
-  at the planned cell counts),
+  less than 5 um (about 1,280 in a slice, 460 in ``txg_req`` and 520 in the
+  top at the synthesized cell counts),
 - no flop added or removed,
 - the clock tree's structure kept, although its buffers may be resized.
 
@@ -644,9 +686,13 @@ before the netlist is frozen:
 - The workload shows no idle cycle on ``tx_*`` in its steady-state window. At
   960 MHz the 61 GB/s goal would still pass with about 0.7% idle cycles, but
   the revision must deliver exactly 64 bytes a cycle, which is 64 GB/s.
-- Analysis of the placed and routed base at 1000 ps shows that the remaining
+- Analysis of the placed and routed base at 1,000 ps shows that the remaining
   violations can be fixed within the ECO limits. Every level is built against
-  1000 ps for this reason.
+  1,000 ps for this reason.
+
+The first condition is not met yet. At Q = 4 the workload shows one idle cycle
+in its window with the bench's default seed (61.41 GB/s), other seeds show
+more, and the miss stands in ``tb/pending`` (runs/003-idle-cycles.rst).
 
 Keep the base's SLVT share at 25% or less. An ECO round may then swap up to 3%
 of a level's cells to SLVT and still meet the 28% limit.
