@@ -83,7 +83,10 @@
   },
   "macros": [
     "txg_slice",
-    "txg_req"
+    "txg_req",
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64"
   ],
   "flow": {
     "config": null,
