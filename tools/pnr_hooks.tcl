@@ -10,3 +10,12 @@ proc extract_routed_parasitics {rules} {
   set_extraction_rules_file $rules
   extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
+
+# Repair setup with only the given kinds of change
+# laypnr names the kinds in -sequence as size, vt_swap and buffer, and
+# rebuilds cones of logic in setup repair unless -skip_remap is given.
+proc repair_setup_by {margin kinds} {
+  repair_timing -setup -setup_margin $margin -sequence $kinds \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_remap
+}
+
