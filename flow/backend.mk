@@ -1,6 +1,5 @@
 # Back-end stages
 
-PNR_THREADS ?= 4
 PYTHON_EXE ?= python3
 VIEW_CORNERS = SS TT FF
 

@@ -5,25 +5,6 @@ source $flow_dir/scan.tcl
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
 
-# read the corners' cell libraries, the slow one already read
-proc define_corner_scenes {corners} {
-  set lib_dir $::platform_dir/lib/NLDM
-  set macro_libs [lmap lib [get_libs -quiet [concat $::macro_masters $::block_masters]] {get_name $lib}]
-  foreach corner $corners {
-    if {$corner ne "SS"} {
-      foreach vt {LVT RVT SLVT} {
-        foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
-                       SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
-          read_liberty $lib_dir/asap7sc7p5t_[string map [list % ${vt}_$corner] $group]
-        }
-      }
-    }
-  }
-  foreach corner $corners {
-    set libs [lmap lib [get_libs *_${corner}_nldm_*] {get_name $lib}]
-    define_scene [string tolower $corner] -liberty [concat $libs $macro_libs]
-  }
-}
 set block_masters [dict keys $block_views]
 
 # restart from the placement
@@ -251,7 +232,7 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 set arrivals {}
 set ranked {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
   if {[get_property [$pin instance] ref_name] in $sram_masters} {
     continue
   }

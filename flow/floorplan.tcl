@@ -20,6 +20,28 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# A level with a utilization target takes its core area from the netlist: the
+# synthesized cell area, grown by scan, the clock tree and repair, plus the
+# macros. The height is given and the width follows.
+if {[info exists core_utilization]} {
+  set netlist_cells 0.0
+  set netlist_macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set netlist_macros [expr {$netlist_macros + $area}]
+    } else {
+      set netlist_cells [expr {$netlist_cells + $area}]
+    }
+  }
+  set core_area [expr {($netlist_cells * $cell_growth + $netlist_macros) / $core_utilization}]
+  set core_rows [expr {int(round($core_height / $row_height))}]
+  set core_sites [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
+  puts [format "floorplan: netlist cells %.0f um2 grown by %.2f, macros %.0f um2, core %.0f um2 at %.0f%%" \
+    $netlist_cells $cell_growth $netlist_macros $core_area [expr {100.0 * $core_utilization}]]
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set core_x0 $core_margin
@@ -36,35 +58,52 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# put a macro edge on a track pitch, keeping the macro inside the core
+# put a macro edge on a pitch, keeping the macro inside the core
 proc snap_into {value size low high pitch} {
   set value [expr {$pitch * floor($value / $pitch + 1e-6)}]
-  if {$value + $size > $high} {
-    set value [expr {$pitch * floor(($high - $size) / $pitch)}]
+  if {$value + $size > $high + 1e-6} {
+    set value [expr {$pitch * floor(($high - $size) / $pitch + 1e-6)}]
   }
-  if {$value < $low} {
+  if {$value < $low - 1e-6} {
     set value [expr {$pitch * ceil($low / $pitch - 1e-6)}]
   }
   return $value
 }
 
-# place macros by master, each master's instances in name order
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
+
+# place macros by master, each master's instances in name order
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     dict lappend macros [[$inst getMaster] getName] [$inst getName]
   }
 }
+
+# SRAM pins are M4 stripes, so only an SRAM's height goes on the M4 pitch and
+# paired SRAMs can abut exactly. A hardened block has pins on M4 to M6 laid
+# on its own tracks from its origin, so its origin goes on the M5 pitch
+# across and on the common M4 and M6 pitch up.
+set m4_pitch [ord::dbu_to_microns [[$tech findLayer M4] getPitchY]]
+set m5_pitch [ord::dbu_to_microns [[$tech findLayer M5] getPitchX]]
+set m6_pitch [ord::dbu_to_microns [[$tech findLayer M6] getPitchY]]
+set step_a [ord::microns_to_dbu $m4_pitch]
+set step_b [ord::microns_to_dbu $m6_pitch]
+set block_pitch_y $step_a
+while {$block_pitch_y % $step_b != 0} {
+  incr block_pitch_y $step_a
+}
+set block_pitch_y [ord::dbu_to_microns $block_pitch_y]
+
+# arrange the macros from the level's own sizes, where its settings say how
+if {[info procs arrange_macros] ne ""} {
+  set macro_places [arrange_macros]
+}
 set places {}
 foreach place $macro_places {
   dict lappend places [lindex $place 0] [lrange $place 1 end]
 }
-
-# Macro and block pins sit on the M4 and M5 track pitch from their origin, so the origin goes on it too.
-set m4_pitch [ord::dbu_to_microns [[$tech findLayer M4] getPitchY]]
-set m5_pitch [ord::dbu_to_microns [[$tech findLayer M5] getPitchX]]
 foreach master [lsort -unique [concat [dict keys $macros] [dict keys $places]]] {
   set names [expr {[dict exists $macros $master] ? [lsort -dictionary [dict get $macros $master]] : {}}]
   set spots [expr {[dict exists $places $master] ? [dict get $places $master] : {}}]
@@ -72,15 +111,31 @@ foreach master [lsort -unique [concat [dict keys $macros] [dict keys $places]]] 
     error "floorplan: [llength $names] instances of $master against [llength $spots] places"
   }
   set cell [[ord::get_db] findMaster $master]
+  set hardened [dict exists $block_views $master]
   foreach name $names spot $spots {
-    lassign $spot x y orientation
+    lassign $spot x_edge x_offset y_edge y_offset orientation
     set turned [expr {$orientation in {R90 R270 MXR90 MYR90}}]
     set width [ord::dbu_to_microns [expr {$turned ? [$cell getHeight] : [$cell getWidth]}]]
     set height [ord::dbu_to_microns [expr {$turned ? [$cell getWidth] : [$cell getHeight]}]]
-    set x [snap_into [expr {$core_x0 + $x}] $width $core_x0 $core_x1 $m5_pitch]
-    set y [snap_into [expr {$core_y0 + $y}] $height $core_y0 $core_y1 $m4_pitch]
+    set x [expr {$x_edge eq "west" ? $core_x0 + $x_offset : $core_x1 - $x_offset - $width}]
+    set y [expr {$y_edge eq "south" ? $core_y0 + $y_offset : $core_y1 - $y_offset - $height}]
+    if {$hardened} {
+      set x [snap_into $x $width $core_x0 $core_x1 $m5_pitch]
+      set y [snap_into $y $height $core_y0 $core_y1 $block_pitch_y]
+    } else {
+      set y [snap_into $y $height $core_y0 $core_y1 $m4_pitch]
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     puts [format "floorplan: %s at %.3f %.3f %s" $name $x $y $orientation]
+  }
+}
+
+# keep the placer out of the outer ends of the SRAM pin channels
+if {[info exists channel_blockages]} {
+  foreach box $channel_blockages {
+    lassign $box x0 y0 x1 y1
+    create_blockage -soft -region [list [expr {$core_x0 + $x0}] [expr {$core_y0 + $y0}] \
+      [expr {$core_x0 + $x1}] [expr {$core_y0 + $y1}]]
   }
 }
 
@@ -123,15 +178,48 @@ proc place_edge_pin {port edge position {layer ""}} {
   place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
 }
 
-# place matched pin bands, one slot per bit from the band's start
-foreach band $pin_bands {
-  lassign $band edge first pitch names
-  set slot 0
-  foreach port [bus_ports $names] {
-    place_edge_pin $port $edge [expr {$first + $slot * $pitch}]
-    incr slot
+# list the pin slots up an edge from a height, on every few tracks of some layers
+# The slots of all layers are merged by height, so that matched bands on two
+# edges take the same layer and height bit for bit.
+proc edge_slots {start count} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set slots {}
+  foreach spec $::pin_slot_layers {
+    lassign $spec layer_name step
+    set layer [$tech findLayer $layer_name]
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    set index 0
+    foreach track $tracks {
+      set y [ord::dbu_to_microns $track]
+      if {$y >= $start - 1e-6} {
+        if {$index % $step == 0} {
+          lappend slots [list $y $layer_name]
+        }
+        incr index
+      }
+    }
   }
-  puts "floorplan: $slot pins on the $edge edge from $first um"
+  set slots [lsort -real -index 0 $slots]
+  if {[llength $slots] < $count} {
+    error "floorplan: the edge holds [llength $slots] pin slots above $start um, $count are asked for"
+  }
+  return [lrange $slots 0 [expr {$count - 1}]]
+}
+
+# place matched pin bands, a band taking every few slots from its first
+foreach band $pin_bands {
+  lassign $band edge start first step names
+  set ports [bus_ports $names]
+  set slots [edge_slots $start [expr {$first + $step * [llength $ports]}]]
+  set slot $first
+  foreach port $ports {
+    lassign [lindex $slots $slot] position layer
+    place_edge_pin $port $edge $position $layer
+    incr slot $step
+  }
+  puts [format "floorplan: %d pins on the %s edge from %.3f to %.3f um" \
+    [llength $ports] $edge [lindex $slots $first 0] [lindex $slots [expr {$slot - $step}] 0]]
 }
 foreach spot $pin_spots {
   place_edge_pin {*}$spot
@@ -197,6 +285,70 @@ pdngen
 
 # swap flops for scan flops
 swap_scan_flops $scan_exclude
+
+# keep groups of cells in regions of the core
+# This follows the swap, which makes every flop anew. The placer reads a region through the group of cells that it bounds, and
+# keeps every other cell out. A region takes the cells
+# named by its patterns and then, in a few passes, the logic whose loads all
+# lie in it already.
+proc region_members {patterns} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [matches_any $patterns [$inst getName]]} {
+      dict set members [$inst getName] 1
+    }
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $members [$inst getName]]} {
+        continue
+      }
+      set loads 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {$load eq $iterm} {
+            continue
+          }
+          incr loads
+          if {![dict exists $members [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+        if {[llength [[$iterm getNet] getBTerms]] > 0} {
+          set inside 0
+        }
+      }
+      if {$loads > 0 && $inside} {
+        dict set members [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+if {[info exists placement_regions]} {
+  foreach spec $placement_regions {
+    lassign $spec name box patterns
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region \
+      [ord::microns_to_dbu [expr {$core_x0 + $x0}]] [ord::microns_to_dbu [expr {$core_y0 + $y0}]] \
+      [ord::microns_to_dbu [expr {$core_x0 + $x1}]] [ord::microns_to_dbu [expr {$core_y0 + $y1}]]
+    set group [odb::dbGroup_create $region $name]
+    set members [region_members $patterns]
+    foreach member $members {
+      $group addInst [$block findInst $member]
+    }
+    puts [format "floorplan: region %s from (%.1f, %.1f) to (%.1f, %.1f) um holds %d cells" \
+      $name $x0 $y0 $x1 $y1 [llength $members]]
+  }
+}
 
 # report the area taken
 set cell_area 0.0

@@ -13,6 +13,7 @@ bar_cells
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
 # place once by wire length to order the scan chains
+set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -density $place_density
 stitch_scan_chains $scan_max_flops $scan_bucket $scan_no_tail
 

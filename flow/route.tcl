@@ -5,25 +5,6 @@ set out_dir $::env(STAGE_DIR)
 set final_dir $::env(FINAL_DIR)
 file mkdir $out_dir $final_dir
 
-# read the corners' cell libraries, the slow one already read
-proc define_corner_scenes {corners} {
-  set lib_dir $::platform_dir/lib/NLDM
-  set macro_libs [lmap lib [get_libs -quiet [concat $::macro_masters $::block_masters]] {get_name $lib}]
-  foreach corner $corners {
-    if {$corner ne "SS"} {
-      foreach vt {LVT RVT SLVT} {
-        foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
-                       SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
-          read_liberty $lib_dir/asap7sc7p5t_[string map [list % ${vt}_$corner] $group]
-        }
-      }
-    }
-  }
-  foreach corner $corners {
-    set libs [lmap lib [get_libs *_${corner}_nldm_*] {get_name $lib}]
-    define_scene [string tolower $corner] -liberty [concat $libs $macro_libs]
-  }
-}
 set block_masters [dict keys $block_views]
 
 # write the timing summary of a step on the parasitics in hand
@@ -36,6 +17,18 @@ proc report_step_timing {folder step} {
   puts $summary [format "tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] / $units}]]
   puts $summary [format "hold_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack_cmd min]) / $units}]]
   puts $summary [format "hold_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd min] / $units}]]
+  foreach scene {ss ff} {
+    foreach {kind delay} {setup max hold min} {
+      set slack none
+      foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -scenes $scene] {
+        set value [expr {[$path slack] / $units}]
+        if {$slack eq "none" || $value < $slack} {
+          set slack $value
+        }
+      }
+      puts $summary "${scene}_${kind}_slack_ps [expr {$slack eq "none" ? $slack : [format %.1f $slack]}]"
+    }
+  }
   close $summary
   puts "route: $step [string map {\n ", "} [string trim [read [set file [open $folder/${step}_timing.txt]]]]]"
   close $file
@@ -135,7 +128,7 @@ draw_congestion $out_dir/congestion.rpt $out_dir/congestion.png
 set summary [open $out_dir/overflow.txt w]
 puts $summary "overflow_gcells $overflow"
 close $summary
-if {$overflow > 0} {
+if {$overflow > $route_overflow_limit} {
   error "route: global route overflows in $overflow gcells, see $out_dir/congestion.rpt"
 }
 
@@ -145,8 +138,10 @@ report_step_timing $out_dir global_route
 
 # repair on the global routes
 set hold_margin_ps 10
+# The slews of the extracted layout came out up to 40 ps over those of the
+# global routes, so repair keeps a margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin_ps

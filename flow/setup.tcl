@@ -31,9 +31,42 @@ foreach vt {LVT RVT SLVT} {
 }
 foreach macro $macro_masters {
   if {[dict exists $block_views $macro]} {
-    read_liberty [dict get $block_views $macro]/$macro.lib
+    read_liberty [dict get $block_views $macro]/${macro}_ss.lib
   } else {
     read_liberty $lib_dir/$macro.lib
+  }
+}
+
+# read the other corners' libraries and make a scene of each corner
+# The SRAMs have one typical view, which every scene shares. A hardened block
+# has a view of its own at each corner.
+proc define_corner_scenes {corners} {
+  set lib_dir $::platform_dir/lib/NLDM
+  set blocks [dict keys $::block_views]
+  set sram_libs {}
+  foreach master $::macro_masters {
+    if {$master ni $blocks} {
+      lappend sram_libs $master
+    }
+  }
+  foreach corner $corners {
+    set name [string tolower $corner]
+    if {$corner ne "SS"} {
+      foreach vt {LVT RVT SLVT} {
+        foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
+                       SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
+          read_liberty $lib_dir/asap7sc7p5t_[string map [list % ${vt}_$corner] $group]
+        }
+      }
+      foreach block $blocks {
+        read_liberty [dict get $::block_views $block]/${block}_$name.lib
+      }
+    }
+    set libs [lmap lib [get_libs *_${corner}_nldm_*] {get_name $lib}]
+    foreach block $blocks {
+      lappend libs ${block}_$name
+    }
+    define_scene $name -liberty [concat $libs $sram_libs]
   }
 }
 

@@ -1,31 +1,42 @@
 # Request partition settings
 
 # floorplan
-set core_sites 1296
-set core_rows 845
+# The core follows the netlist at the 54% target. Its height fits the west
+# column of the top above the lowest pin bands of slice 0, and its width
+# follows from the area. The growth over the synthesized cell area was
+# measured on the routed partition (4,521 um2 placed against 3,631 um2).
+set core_utilization 0.54
+set cell_growth 1.25
+set core_height 95.04
 set core_margin 1.08
 set routing_layers {M2 M6}
 set clock_layers {M4 M6}
 
-# macros, lower-left corner in core coordinates
+# macros, by the core edge each offset counts from
+# The address table stands in two stacks of two whose pin edges face a shared
+# channel, and the descriptor store backs onto the east stack with its pins
+# towards the logic in the east. Stacked SRAMs keep 2.16 um apart (eight rows,
+# 45 M4 tracks), since a top pin of the lower one otherwise shorts to the
+# supply stripe at the bottom of the one above.
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set macro_halo 2.0
 set macro_orientations {R0 MY}
 set macro_places {
-  {fakeram_256x128  0.000 144.15 MY}
-  {fakeram_256x64  53.264 186.15 R0}
-  {fakeram_256x64  53.264 144.15 R0}
-  {fakeram_256x64  53.264 102.15 R0}
-  {fakeram_256x64  53.264  60.15 R0}
+  {fakeram_256x128 west 79.04 north  2.16 MY}
+  {fakeram_256x64  west 24.00 north  2.16 MY}
+  {fakeram_256x64  west 24.00 north 46.32 MY}
+  {fakeram_256x64  west 62.32 north  2.16 R0}
+  {fakeram_256x64  west 62.32 north 46.32 R0}
 }
 
 # pins in die coordinates
+set pin_slot_layers {}
 set pin_bands {}
 set pin_spots {
   {core_clk south 36.0}
 }
 set pin_regions {
-  {west  20.0 150.0 {d2h_*}}
+  {west  10.0  80.0 {d2h_*}}
   {east   4.0  56.0 {alloc_* free_* rty_*}}
   {south  4.0  68.0 {desc_* cfg_* scan_* core_rst_n}}
 }
@@ -48,4 +59,8 @@ set scan_bucket 5.0
 
 # placement
 set place_density 0.55
+set place_padding 0
 set write_views 1
+
+# routing
+set route_overflow_limit 0

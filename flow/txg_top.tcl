@@ -1,40 +1,89 @@
 # Top level settings
 
 # floorplan
-set core_sites 11624
-set core_rows 1340
+# The die is 2:1 at 740.9 x 370.4 um. Its height holds two slices, the
+# channel between them and a strip along the south edge, and leaves the
+# request partition its 97.2 um above the pin bands of slice 0.
+set core_sites 13680
+set core_rows 1364
 set core_margin 1.08
 set routing_layers {M2 M7}
 set clock_layers {M4 M7}
 
-# partitions, lower-left corner in core coordinates
-# The request partition fills the west column above the southwest region, and
-# the slices form a 2x2 grid with 12 um channels, slices 0 and 1 on top.
+# partitions
 set macro_masters {txg_req txg_slice}
 set block_views {
-  txg_req build/txg_req/place
-  txg_slice build/txg_slice/place
+  txg_req build/txg_req/views
+  txg_slice build/txg_slice/views
 }
 set macro_halo 2.0
 set macro_orientations {R0}
-set macro_places {
-  {txg_req     0.000 131.49 R0}
-  {txg_slice  84.144 190.74 R0}
-  {txg_slice 346.920 190.74 R0}
-  {txg_slice  84.144  10.80 R0}
-  {txg_slice 346.920  10.80 R0}
+set macro_places {}
+set channel_width 12.0
+set slice_rise 10.8
+set east_strip_gap 2.0
+
+# The partitions are laid out from the sizes of their views. The slices form
+# a 2x2 grid, slices 0 and 1 on top, and the request partition fills the
+# west column at the top, above the pin bands of slice 0. Each origin goes
+# on the block pitch, rounded towards its west or south neighbour, so that no
+# channel exceeds 12 um. The east strip right of the grid takes the arbiter,
+# the stream buffers, the output stage and the east reset synchronizer.
+proc block_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  return [list [ord::dbu_to_microns [$cell getWidth]] [ord::dbu_to_microns [$cell getHeight]]]
+}
+
+proc floor_to {value pitch} {
+  return [expr {$pitch * floor($value / $pitch + 1e-6)}]
+}
+
+proc arrange_macros {} {
+  lassign [block_size txg_req] req_width req_height
+  lassign [block_size txg_slice] slice_width slice_height
+  set channel $::channel_width
+
+  set req_x [expr {$::m5_pitch * ceil($::core_x0 / $::m5_pitch - 1e-6)}]
+  set req_y [floor_to [expr {$::core_y1 - $req_height}] $::block_pitch_y]
+  set west_x [floor_to [expr {$req_x + $req_width + $channel}] $::m5_pitch]
+  set east_x [floor_to [expr {$west_x + $slice_width + $channel}] $::m5_pitch]
+  set south_y [floor_to [expr {$::core_y0 + $::slice_rise}] $::block_pitch_y]
+  set north_y [floor_to [expr {$south_y + $slice_height + $channel}] $::block_pitch_y]
+  if {$north_y + $slice_height > $::core_y1 + 1e-6 || $east_x + $slice_width > $::core_x1 + 1e-6} {
+    error "floorplan: the slices do not fit the core"
+  }
+
+  set strip_x [expr {$east_x + $slice_width + $::east_strip_gap}]
+  set ::placement_regions [list [list east_strip \
+    [list [expr {$strip_x - $::core_x0}] 0.0 [expr {$::core_x1 - $::core_x0}] [expr {$::core_y1 - $::core_y0}]] \
+    {u_arbiter.* u_tx_out.* u_reset.u_east_sync.*}]]
+  puts [format "floorplan: west column %.3f um, channels %.3f and %.3f um across, %.3f um up, east strip %.3f um" \
+    $req_width [expr {$west_x - $req_x - $req_width}] [expr {$east_x - $west_x - $slice_width}] \
+    [expr {$north_y - $south_y - $slice_height}] [expr {$::core_x1 - $strip_x}]]
+
+  set places {}
+  lappend places [list txg_req west [expr {$req_x - $::core_x0}] south [expr {$req_y - $::core_y0}] R0]
+  foreach x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] {
+    lappend places [list txg_slice west [expr {$x - $::core_x0}] south [expr {$y - $::core_y0}] R0]
+  }
+  return $places
 }
 
 # pins in die coordinates
+set pin_slot_layers {}
 set pin_bands {}
+# The reset pin stands at the foot of the east strip. Its bounded path runs
+# through the east synchronizer to every register of the output stage, the
+# longest of the reset's ways.
 set pin_spots {
   {core_clk south 6.0}
+  {core_rst_n south 664.0}
 }
 set pin_regions {
   {west   8.0 126.0 {h2d_*}}
-  {west 150.0 290.0 {d2h_*}}
-  {south 12.0 420.0 {desc_* apb_* scan_* test_mode core_rst_n}}
-  {east  12.0 355.0 {tx_*}}
+  {west 278.0 364.0 {d2h_*}}
+  {south 12.0 420.0 {desc_* apb_* scan_* test_mode}}
+  {east  12.0 360.0 {tx_*}}
 }
 
 # taps and power grid
@@ -60,4 +109,8 @@ set scan_bucket 5.0
 
 # placement
 set place_density 0.55
+set place_padding 0
 set write_views 0
+
+# routing
+set route_overflow_limit 0

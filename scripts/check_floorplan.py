@@ -71,7 +71,7 @@ ONE_SIDE = {"txg_slice": ["alloc_*", "free_*", "cfg_*", "scan_*", "core_rst_n"]}
 SLICE_H2D = ["h2d_valid", "h2d_data", "h2d_slot"]
 SLICE_STREAM = ["tx_tvalid", "tx_tdata", "tx_tkeep", "tx_tlast", "tx_tdest", "tx_complete"]
 
-SETTINGS_SCALARS = ["core_sites", "core_rows", "core_margin", "macro_halo", "scan_max_flops"]
+SETTINGS_SCALARS = ["core_margin", "macro_halo", "scan_max_flops"]
 SETTINGS_LISTS = ["routing_layers", "macro_masters", "macro_orientations", "macro_places",
                   "scan_exclude", "scan_no_tail", "block_views"]
 
@@ -328,13 +328,15 @@ def check_utilization(level, settings, design, masters, sites, report):
     if len(names) != 1 or not names <= set(sites):
         raise InputError(f"the rows use the sites {' '.join(sorted(names))}, not one site of the LEF")
     site = sites[names.pop()]
-    core_x0 = core_y0 = settings["core_margin"]
-    core = (core_x0, core_y0, core_x0 + settings["core_sites"] * site[0],
-            core_y0 + settings["core_rows"] * site[1])
+    margin = settings["core_margin"]
+    core = (margin, margin, design["die"][2] - margin, design["die"][3] - margin)
     for row in design["rows"]:
         if row[0] < core[0] - 1e-3 or row[2] > core[2] + 1e-3 or row[1] < core[1] - 1e-3 or row[1] > core[3]:
-            report.miss("outline", f"a row at ({row[0]:.3f}, {row[1]:.3f}) lies outside the core of the settings")
+            report.miss("outline", f"a row at ({row[0]:.3f}, {row[1]:.3f}) lies outside the core within the margin of the settings")
             break
+    for size, step, axis in ((core[2] - core[0], site[0], "width"), (core[3] - core[1], site[1], "height")):
+        if abs(size / step - round(size / step)) > 1e-3:
+            report.miss("outline", f"the core {axis} of {size:.3f} um is no whole number of sites or rows")
     area = 0.0
     for component in design["components"].values():
         master = masters[component["master"]]
