@@ -44,6 +44,7 @@ ASYNC_FLOPS_txg_top = yes
 include tools/tools.mk
 include flow/stages.mk
 include flow/backend.mk
+include eco/eco.mk
 
 # Rerun a stage only when its inputs' content changes
 # $(call when_changed,STAMP,FILES,SETTINGS,COMMAND) hashes the files and the

@@ -4,3 +4,20 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 002,33165d3,txg_req,route,0.0,0.0,0.0,0,9,,54.7,three shorts between stacked SRAMs
 002,33165d3,txg_slice,cts,-50.5,-1233.0,0.0,,,,,h2d_valid into early clock-gate enables
 002,33165d3,txg_slice,global_route,,,,1,,,,read mux in the south-east corner under SRAMs flush with the core edge
+010,working tree on 6d4bfdf (Q = 8),txg_req,route,0.0,0.0,0.0,0,0,,54.3,stacked SRAMs 2.16 um apart; outline from the netlist at 172.7 x 97.2 um; setup +25.8 ps
+010,scratch RTL copy (Q = 4),txg_req,route,0.0,0.0,0.0,0,0,,54.1,same settings on a Q = 4 netlist: 142.8 x 97.2 um with no edit
+010,working tree on 7721612 (Q = 4),txg_req,route,0.0,0.0,0.0,0,0,,54.2,setup +42.2 ps SS; hold +11.3 ps FF; 960 MHz slack passes; 18 pins over the slew limit
+011,working tree on 6d4bfdf,txg_slice,place,-243.4,-10701.9,-7.3,,,,,read-mux region acted as a fence and emptied the central band
+011,working tree on 6d4bfdf,txg_slice,place,,,,,,,,hard blockages in the strips under lifted SRAMs covered taps; placement check failed
+011,working tree on 6d4bfdf,txg_slice,global_route,-0.9,-0.9,0.0,95,,,,no region; bank 1 read data ran under the south row to the mux at the foot of the middle channel
+011,working tree on 6d4bfdf,txg_slice,global_route,-9.5,-92.0,0.0,4,,,,each bank's halves on one channel; low halves back to back
+012,working tree on c757a54,txg_slice,global_route,-5.2,-7.5,0.0,25,,,,new RTL; incremental placement with routability mode placed nothing differently
+012,working tree on c757a54,txg_slice,global_route,-7.9,-132.4,0.0,10,,,,banks 0 and 1 on the west channel; one gcell column at x 98.3 um over
+012,working tree on c757a54,txg_slice,global_route,-6.0,-11.1,0.0,73,,,,a site of padding per cell; pin edge of the low halves overflowed
+012,working tree on 7721612,txg_slice,global_route,-3.9,-47.7,0.0,34,,,,pin bands from 14.4 um; the x 98.3 um column remained
+012,working tree on 7721612,txg_slice,global_route,-1.3,-1.3,0.0,14,,,,M5 straps of the two nets 2.7 um apart
+012,working tree on 7721612,txg_slice,global_route,-2.4,-6.2,0.0,16,,,,soft blockages at the channel ends; single tracks over across the central band
+030,working tree on 0b73f7e,txg_req,eco,0.0,0.0,0.0,,0,,,1.0 GHz pilot round: start +40.4 ps SS and +11.1 ps FF; no change of 539; equivalent; sign-off slack +68.4 ps and frozen refused an unchanged layout
+030,working tree on 0b73f7e (scratch at 850 ps),txg_req,eco,0.0,0.0,0.0,,0,,,from -75.6 ps by 30 sizes and 133 Vt swaps (0.91%) to +8.6 ps; equivalent; frozen passed with 5 moved cells excepted
+030,working tree on 0b73f7e (scratch at 780 ps),txg_req,eco,-18.5,-1000.3,0.0,,0,,,from -145.6 ps with 523 of 539 changes; equivalent; the budget runs out near a 10% miss
+030,working tree on 0b73f7e (scratch copy of the slice),txg_slice,eco,0.0,0.0,0.0,,0,,,start +9.2 ps SS and +6.4 ps FF; scan_en tree repaired with case analysis lifted; 3 of 1573 changes; sign-off frozen slack and electrical pass at 1.0 ns
