@@ -36,7 +36,7 @@ edges drift against ``core_clk``. A run prints its progress with the core
 cycle in brackets, and its last line is ``BENCH PASS``. The first failed
 check prints ``BENCH FAIL`` with the reason, cycle and time, and stops the
 run with ``$fatal``. A watchdog ends every run after 40 to 160 us of simulated
-time. All twelve runs take under 15 s together.
+time. All twelve runs take about 25 s of processor time together.
 
 The bench draws its random numbers from its own generators, so a run is
 repeatable in any simulator for a given seed. Until ``core_rst_n`` has been
@@ -95,7 +95,8 @@ D2H                    A credit is held for every read. The address is line
                        tag, in descriptor order, with ring indexes in ring
                        order. No packet starts while ``CTRL.ENABLE`` is
                        clear. No new line is sent while a retry has waited
-                       more than 32 cycles.
+                       more than 32 cycles, and no retry waits for more
+                       than 1,024 reissues of other tags.
 stream                 Each beat continues the open packet or starts the
                        next packet of some queue, byte for byte, with
                        ``tx_tkeep``, ``tx_tlast`` and ``tx_tdest`` exact and
@@ -130,23 +131,23 @@ The findings named below are those of *Design review*.
      - covers
    * - workload
      - All 32 queues kept backlogged with packets of aligned whole-line buffers of 2 to 8 lines, a round trip of 100 to 200 cycles, 512 credits and ``tx_tready`` high.
-     - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. Any idle cycle in the window fails. All drop and retry counters stay zero.
+     - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. The run itself passes with idle cycles, which the sign-off goal on ``stream_idle_cycles`` judges (at most 0). All drop and retry counters stay zero.
      - DR-1, DR-5, DR-15
    * - latency
      - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle.
      - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet.
      - DR-3
    * - retry
-     - Single retries (12%), then a storm (50%, with tags retried up to 24 times running, and backpressure), then about 110 held reads answered with retries in consecutive cycles, then retries with one credit returned about every 25 cycles.
-     - Order and data stay exact, every retry is reissued with its own tag and address, and ``RETRIES`` is exact.
+     - Single retries (12%), then a storm (50%, with tags retried up to 24 times running, and backpressure), then about 110 held reads answered with retries in consecutive cycles, then retries with one credit returned about every 25 cycles. Last, a read held on every one of the 1,024 slots, each tag then retried six times over a round trip of 4 to 10 cycles while credits come back at 30% of cycles.
+     - Order and data stay exact, every retry is reissued with its own tag and address, and ``RETRIES`` is exact. In the last phase almost every tag waits in the retry queue at once, so a retry waits close to the bound of 1,024 reissues, and any unfair pick inside or between retry groups exceeds it. The longest wait is printed and must be at least 500.
      - DR-13
    * - errors
-     - Bad addresses (unmapped, unaligned, high bits set) and writes to STATUS and ID. Descriptors for queues 32 to 63. Responses for other engines, some on live slots. Stray data for idle queues. A response for another engine in every cycle for 65,540 cycles. With the engine disabled, D + 2 one-line packets for queue 6, then one for queue 7.
-     - ``apb_pslverr`` with zero read data and no change. ``DROP_QUEUE``, ``DROP_ENGINE`` and ``DROP_STRAY`` exact, and later packets whole. ``DROP_ENGINE`` stops at 0xFFFF. With the engine disabled, the port takes exactly D + 1 descriptors, after which ``desc_ready`` stays low and queue 7's descriptor waits. ``STATUS.IDLE`` stays set.
+     - Bad addresses (unmapped, unaligned, high bits set) and writes to STATUS and ID. Descriptors for queues 16 to 63. Responses for other engines, some on live slots. Stray data for idle queues, then a held sweep (see backpressure) over every queue. A response for another engine in every cycle for 65,540 cycles. With the engine disabled, D + 4 one-line packets for queue 6, then one for queue 7.
+     - ``apb_pslverr`` with zero read data and no change. ``DROP_QUEUE``, ``DROP_ENGINE`` and ``DROP_STRAY`` exact, and later packets whole. Stray data never makes a slot look written. ``DROP_ENGINE`` stops at 0xFFFF. With the engine disabled, the port takes exactly D + 3 descriptors (D + 1 stored and two in the input stage), after which ``desc_ready`` stays low and queue 7's descriptor waits. ``STATUS.IDLE`` stays set.
      - DR-2
    * - limits
-     - A pool of 2,047 credits. Packets of R + 1 lines (three buffers, one buffer at offset 63, a length of 0xFFFF), of D + 2 and D + 4 descriptors, too long at the second buffer, zero-length descriptors inside a packet, and empty packets. The longest legal packets: R lines in D + 1 descriptors, R lines in D buffers and a zero-length end, R lines at offset 63. A 2,048-byte buffer ended by a zero-length descriptor.
-     - ``STATUS`` shows 2,047 credits. ``DROP_LONG`` and ``DROP_EMPTY`` exact, no line of a dropped packet is read, and later packets of the queue are whole. The 2,048-byte packet ends with ``tx_tlast`` on beat 32 and its queue goes on.
+     - A pool of 2,047 credits. Packets of R + 1 lines (three buffers, one buffer at offset 63, a length of 0xFFFF), of D + 2 and D + 4 descriptors, too long at the second buffer, zero-length descriptors inside a packet, and empty packets. The longest legal packets: R lines in D + 1 descriptors, R lines in D buffers and a zero-length end, R lines at offset 63. A 2,048-byte buffer ended by a zero-length descriptor. Then, on every queue, a packet too long in lines at its second buffer with two more descriptors to discard, first with the engine disabled behind a stored packet and descriptors of four queues interleaved, then on an idle queue, followed by D + 2 descriptors and by a packet ended with a zero-length descriptor.
+     - ``STATUS`` shows 2,047 credits. ``DROP_LONG`` and ``DROP_EMPTY`` exact, no line of a dropped packet is read, and later packets of the queue are whole. The 2,048-byte packet ends with ``tx_tlast`` on beat 32 and its queue goes on. Every queue drops what is stored behind a complete packet and what is stored on its own, and a queue that discards leaves the other queues' descriptors alone.
      - DR-2, DR-17
    * - core_reset
      - Traffic with retries and backpressure. A core reset right after descriptor A of a three-descriptor packet is taken, with APB accesses during the reset and one in the first ``apb_clk`` cycle after it. A second reset of minimum length during a retry storm, after which the link returns no credit for 400 cycles while the engine is already enabled.
@@ -157,20 +158,20 @@ The findings named below are those of *Design review*.
      - Core traffic is unharmed, CTRL and ENGINE keep their values, the first access after each reset works, and a cut ENGINE write leaves 1 or 2.
      - reset of one domain
    * - resets
-     - A random start with both resets high, then both together at minimum length. Each reset alone and both in either order, in traffic. Then an ENGINE write (1 to 2) with the APB reset, the core reset or both asserted in each ``apb_clk`` cycle of the transfer.
-     - Reset values of every register, the reset rule for the outputs at minimum lengths, and traffic after each reset. In the sweep, ENGINE reads 1 or 2 after an APB reset, 0 after both, and 0 after a core reset that ended the write with ``apb_pslverr``.
+     - A random start with both resets high, then both together at minimum length. Each reset alone and both in either order, in traffic. Then an ENGINE write (1 to 2) with the APB reset, the core reset or both asserted in each ``apb_clk`` cycle of the transfer. Last, pairs of back-to-back accesses with the core reset asserted at steps of 1.7 ns from 30 ns before the end of the first to 12 ns after it.
+     - Reset values of every register, the reset rule for the outputs at minimum lengths, and traffic after each reset. In the sweep, ENGINE reads 1 or 2 after an APB reset, 0 after both, and 0 after a core reset that ended the write with ``apb_pslverr``. A second access of a pair whose setup edge comes after the reset is asserted ends with ``apb_pslverr``, whether the APB side first sees the reset while idle, while the first acknowledge is still high, or while requesting.
      - minimum lengths, crossing
    * - engine
-     - ENGINE writes while enabled, while disabled with reads held, and while disabled and idle with packets stored. Responses with the old number, some on live slots.
-     - ``apb_pslverr`` and the old number while enabled or busy. A write while disabled and idle works, and later tags carry the new number. ``DROP_ENGINE`` exact.
+     - The link first returns one credit at a time, and every queue in turn starts a three-line packet whose first line leaves on ``tx_*`` before the next credit comes. Then ENGINE writes while enabled, while disabled with reads held, and while disabled and idle with packets stored. Responses with the old number, some on live slots.
+     - ``STATUS.IDLE`` reads 0 while each of these packets is open with no read outstanding. ``apb_pslverr`` and the old number while enabled or busy. A write while disabled and idle works, and later tags carry the new number. ``DROP_ENGINE`` exact.
      - DR-8
    * - banks
-     - For each slice in turn, its eight queues busy, with the link answering lines of one bank of that slice back to back and changing bank every 48 cycles.
+     - For each slice in turn, its queues busy, with the link answering lines of one bank of that slice back to back and changing bank every 48 cycles.
      - Nothing lost or reordered.
      - DR-9
    * - backpressure
-     - First ``tx_tready`` low until every slice holds complete packets, then high. Then 220 packets on all queues, ``tx_tready`` at 50% with stalls of 50 to 400 cycles, and 3% retries.
-     - While every slice holds a complete packet, grants rotate over the slices. AXI hold rules, no interleaving, order and data exact.
+     - Ring sweeps first: every queue is given one ring of packets of 1, 2, 3 or 12 lines at random offsets (2 lines after a 1-line packet, and 12 lines after a 4-line packet), with ``tx_tready`` low until all lines are in, then high. A held sweep of 1-line packets, each ended by a zero-length descriptor, follows, in which the link holds every read until all R lines of every queue are requested and then answers them in random order. Then ``tx_tready`` low until every slice holds complete packets, then high. Then 220 packets on all queues, ``tx_tready`` at 50% with stalls of 50 to 400 cycles, and 3% retries.
+     - Packet starts and ends fall on every ring index, with data exact. In the held sweep a slot that looks written before its new line arrives would send stale data, which the stream check rejects. While every slice holds a complete packet of two lines or more, grants rotate over the slices. AXI hold rules, no interleaving, order and data exact.
      - DR-4
    * - mixed
      - Three rounds of random traffic with random offsets and lengths, unknown queues, empty and over-long packets, retries and storms, injected responses, gaps on the descriptor port, backpressure, and ``CTRL.ENABLE`` cleared for 300 cycles.
@@ -187,3 +188,13 @@ descriptor without end of packet is never sent to a queue that is
 discarding the rest of an over-long packet, because the specification does
 not say which counter it goes to. Stray data is sent only to queues that
 carry no traffic, so that no allocation can be on its way to the same slot.
+
+The specification leaves free the order in which waiting retries are
+reissued, so the bench checks only the bound of 1,024 reissues of other tags.
+A design that changes which retry goes first after an idle retry queue, or
+where a retry group starts after a reset, passes. The same holds for the
+choice among the queues of one slice, which the bench sees only through
+rotation over slices. Rotation is judged only when every slice has held a
+complete packet of two lines or more for 30 cycles. A slice can miss its
+turn with one-line packets, and a complete flag that is late by a cycle or
+two changes a grant only if the decision falls in that cycle.

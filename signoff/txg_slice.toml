@@ -83,3 +83,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# full line rate in the workload's steady-state window: no idle cycle
+[[goal]]
+figure = "bench_stream_idle_cycles"
+max = 0

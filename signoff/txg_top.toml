@@ -118,3 +118,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# scan-only path of the reset synchronizers
+[[coverage.exclude]]
+module = "txg_reset_sync"
+text = ["test_mode ? rst_n : stages[1]"]
+reason = "test_mode is tied to 0 in functional operation and the testbench, so the bypass arm is reached only in scan test"
+
+# full line rate in the workload's steady-state window: no idle cycle
+[[goal]]
+figure = "bench_stream_idle_cycles"
+max = 0

@@ -438,6 +438,7 @@ module txg_tb;
   int              ring_next [NQ];
   int              credit_mirror = 0;
   int              credits_owed  = 0;
+  int              credit_pool   = 0;
   int              outstanding   = 0;
   int              retries_sent  = 0;
   int              injected      = 0;
@@ -445,10 +446,13 @@ module txg_tb;
   longint          first_response_cycle = -1;
   int              bank_target   = 0;
   int              d2h_tag_last  = 0;
+  longint          reissues_seen = 0;
+  longint          longest_retry_wait = 0;
 
   typedef struct {
     int     tag;
     longint since;
+    longint reissues;
   } retry_t;
   retry_t retry_fifo [$];
 
@@ -498,6 +502,7 @@ module txg_tb;
     cfg_hold_release = 0;
     credit_mirror = 0;
     credits_owed  = cfg_credit_pool;
+    credit_pool   = cfg_credit_pool;
     outstanding   = 0;
   endfunction
 
@@ -522,7 +527,18 @@ module txg_tb;
     wheel[int'((cycle + longint'(cfg_delay_max)) % WHEEL)].push_back(tag);
   endfunction
 
+  // the oldest retry that still waits for its reissue
+  function automatic bit oldest_retry(output retry_t r);
+    while (retry_fifo.size() > 0 && (tag_state[retry_fifo[0].tag] != TAG_RETRY ||
+                                     tag_since[retry_fifo[0].tag] != retry_fifo[0].since))
+      void'(retry_fifo.pop_front());
+    if (retry_fifo.size() == 0) return 0;
+    r = retry_fifo[0];
+    return 1;
+  endfunction
+
   function automatic void link_request();
+    retry_t oldest;
     int tag, slice, slot, local_queue, queue, index;
     longint unsigned address;
     line_t expected_line;
@@ -551,7 +567,17 @@ module txg_tb;
         if (address != tag_address[tag])
           fail($sformatf("reissue of tag %h to %h, first read was %h", d2h_tag, address, tag_address[tag]));
         tag_state[tag] = TAG_OUT;
+        reissues_seen++;
         link_schedule(tag);
+
+        // fairness bound over the reissues of other tags
+        if (oldest_retry(oldest)) begin
+          if (reissues_seen - oldest.reissues > longest_retry_wait)
+            longest_retry_wait = reissues_seen - oldest.reissues;
+          if (reissues_seen - oldest.reissues > 1024)
+            fail($sformatf("retry of tag %h waits since cycle %0d, after %0d reissues of other tags", oldest.tag,
+                           oldest.since, reissues_seen - oldest.reissues));
+        end
       end
       default: begin
         slice       = int'(d2h_tag[9:8]);
@@ -572,12 +598,9 @@ module txg_tb;
         ring_next[queue] = (index + 1) % R;
 
         // a reissue goes ahead of new lines
-        while (retry_fifo.size() > 0 && (tag_state[retry_fifo[0].tag] != TAG_RETRY ||
-                                         tag_since[retry_fifo[0].tag] != retry_fifo[0].since))
-          void'(retry_fifo.pop_front());
-        if (retry_fifo.size() > 0 && cycle - retry_fifo[0].since > 32)
+        if (oldest_retry(oldest) && cycle - oldest.since > 32)
           fail($sformatf("new line %h sent while the retry of tag %h waits since cycle %0d",
-                         address, retry_fifo[0].tag, retry_fifo[0].since));
+                         address, oldest.tag, oldest.since));
 
         tag_state[tag]   = TAG_OUT;
         tag_address[tag] = address;
@@ -612,8 +635,9 @@ module txg_tb;
     tag_state[tag] = TAG_RETRY;
     tag_since[tag] = cycle + 1;
     if (tag_force[tag] > 0) tag_force[tag]--;
-    r.tag   = tag;
-    r.since = cycle + 1;
+    r.tag      = tag;
+    r.since    = cycle + 1;
+    r.reissues = reissues_seen;
     retry_fifo.push_back(r);
     retries_sent++;
     expected_count[CNT_RETRIES]++;
@@ -701,6 +725,14 @@ module txg_tb;
   endtask
 
   // descriptor source
+
+  // more credits from the link, up to the given pool
+  function automatic void grow_credit_pool(int pool);
+    if (pool > credit_pool) begin
+      credits_owed += pool - credit_pool;
+      credit_pool = pool;
+    end
+  endfunction
 
   function automatic bit queue_active(int queue);
     foreach (src_active[i]) if (src_active[i].queue == queue) return 1;
@@ -1281,7 +1313,10 @@ module txg_tb;
     $display("FIGURE stream_gbps %0.2f", gbps);
     $display("FIGURE stream_idle_cycles %0d", window_idle);
     note($sformatf("%0d bytes in %0.1f ns, %0d packets", window_bytes, window_t1 - window_t0, packets_seen));
-    if (window_idle > 0) fail($sformatf("%0d idle cycles in the steady-state window", window_idle));
+    // Idle cycles in the window are judged by the sign-off goal on
+    // stream_idle_cycles (at most 0), so that the runs that reuse this one
+    // (gate simulation, mutants, coverage, power) still get its activity.
+    if (window_idle > 0) note($sformatf("%0d idle cycles in the steady-state window", window_idle));
 
     check_status_idle();
     check_counters("workload");
@@ -1391,6 +1426,39 @@ module txg_tb;
     cfg_credit_pm = 1000;
     check_status_idle();
     check_counters("retries on the last credit");
+
+    // Every slot's read is held, then each tag is retried six times over a
+    // short round trip. Credits come back slowly, so almost every tag waits in
+    // the retry groups at once and each retry waits about 1,000 reissues.
+    note("every slot retried six times, reissue fairness");
+    cfg_retry_pm  = 0;
+    cfg_storm_pm  = 0;
+    cfg_delay_min = 4;
+    cfg_delay_max = 10;
+    cfg_hold      = 1;
+    grow_credit_pool(NQ * R);
+    for (int q = 0; q < NQ; q++) begin
+      source_packet whole = new_packet(q);
+      add_random_buffer(whole, R, 0, R * 64, 1'b1);
+      push(whole);
+    end
+    wait (hold_list.size() == NQ * R);
+    cfg_credit_pm = 0;
+    core_cycles(20);
+    longest_retry_wait = 0;
+    cfg_hold      = 0;
+    cfg_credit_pm = 300;
+    foreach (hold_list[i]) begin
+      tag_force[hold_list[i]] = 6;
+      link_schedule(hold_list[i]);
+    end
+    hold_list.delete();
+    wait_drained(40000);
+    cfg_credit_pm = 1000;
+    note($sformatf("longest wait of a retry: %0d reissues of other tags", longest_retry_wait));
+    if (longest_retry_wait < 500) fail("the storm did not load the retry groups");
+    check_status_idle();
+    check_counters("retry fairness");
   endtask
 
   // errors
@@ -1436,6 +1504,11 @@ module txg_tb;
     core_cycles(20);
     if (expected_count[CNT_ENGINE] == 0 || expected_count[CNT_STRAY] == 0) fail("no injected responses");
     check_counters("drops");
+
+    note("stray data leaves no line behind");
+    for (int q = 0; q < NQ; q++) stray_queue[q] = 0;
+    sweep_held();
+    check_counters("after stray data");
 
     note("DROP_ENGINE saturates");
     cfg_wrong_pm   = 1000;
@@ -1590,6 +1663,50 @@ module txg_tb;
       fail($sformatf("model counted %0d long and %0d empty", expected_count[CNT_LONG], expected_count[CNT_EMPTY]));
     check_status_idle();
     check_counters("limits");
+
+    // With the engine disabled every queue holds a complete packet, so a drop
+    // steps the queue's write pointer back over the stored descriptors.
+    note("every queue: over-long packets behind a stored packet");
+    set_enable(0);
+    cfg_interleave = 4;
+    for (int q = 0; q < NQ; q++) begin
+      p = new_packet(q);
+      add_random_buffer(p, 2, 0, 128, 1'b1);
+      push(p);
+      p = new_packet(q);
+      add_random_buffer(p, half_lines, 0, half_lines * 64, 1'b0);
+      add_random_buffer(p, half_lines, 7, half_lines * 64 - 7, 1'b0);
+      add_random_buffer(p, 1, 0, 64, 1'b0);
+      add_random_buffer(p, 2, 3, 90, 1'b1);
+      push(p);
+      push(random_packet(q, R, 2));
+    end
+    wait_source_empty(20000);
+    core_cycles(20);
+    set_enable(1);
+    wait_drained(30000);
+
+    // an idle queue drops its stored descriptors whole
+    note("every queue: over-long packets on an idle queue");
+    for (int q = 0; q < NQ; q++) begin
+      p = new_packet(q);
+      add_random_buffer(p, 3, 0, 192, 1'b0);
+      add_random_buffer(p, R, 0, R * 64, 1'b0);
+      add_random_buffer(p, 1, 0, 64, 1'b1);
+      push(p);
+      p = new_packet(q);
+      for (int i = 0; i < D + 2; i++) add_random_buffer(p, 1, 0, 64, i == D + 1);
+      push(p);
+      p = new_packet(q);
+      add_random_buffer(p, 2, urange(RS_MAIN, 0, 63), 70, 1'b0);
+      add_random_buffer(p, 1, urange(RS_MAIN, 0, 20), urange(RS_MAIN, 1, 40), 1'b0);
+      add_buffer(p, random_line_address(), 0, 1'b1);
+      push(p);
+    end
+    wait_drained(30000);
+    if (expected_count[CNT_LONG] != 3 * NQ) fail($sformatf("model counted %0d long", expected_count[CNT_LONG]));
+    check_status_idle();
+    check_counters("every queue");
   endtask
 
   // core reset
@@ -1780,6 +1897,38 @@ module txg_tb;
     if (core_part) check_reset_values_except_engine();
   endtask
 
+  // Two accesses back to back, with the core reset asserted near the end of
+  // the first. A second access that starts in the reset must end with
+  // apb_pslverr, whichever state the APB side is in when it sees the reset.
+  task automatic back_to_back_point(real delay_ns, output bit checked);
+    logic [31:0] rdata;
+    bit error, completed;
+    int n;
+    realtime asserted, second_start;
+    apb_back_to_back = 1;
+    fork
+      begin
+        apb_transfer(1'b0, A_ID, '0, rdata, error, completed, n);
+        second_start = apb_last_end + 10.0;
+        apb_transfer(1'b1, A_CTRL, 32'h1, rdata, error, completed, n);
+      end
+      begin
+        #(delay_ns);
+        core_rst_n = 1'b0;
+        asserted = $realtime;
+        hold_core_reset();
+        core_rst_n = 1'b1;
+      end
+    join
+    apb_back_to_back = 0;
+    if (!completed) fail("second access of a back-to-back pair cut short");
+    checked = asserted < second_start - 1.0;
+    if (checked && !error)
+      fail($sformatf("access starting at %0t, %0.1f ns into a core reset, ended without apb_pslverr",
+                     second_start, second_start - asserted));
+    repeat (6) @(posedge apb_clk);
+  endtask
+
   task automatic check_reset_values_except_engine();
     reg_expect(A_CTRL, 32'h1, 32'h0);
     for (int i = 0; i < COUNTERS; i++) reg_expect(A_COUNT0 + 12'(4 * i), 32'hFFFF, 32'h0);
@@ -1883,6 +2032,26 @@ module txg_tb;
     wait_drained(40000);
     check_status_idle();
     check_counters("after the sweep");
+
+    note("core reset around the end of the first of two back-to-back accesses");
+    begin
+      realtime t0;
+      real first_ns;
+      int checked = 0;
+      bit hit;
+      logic [31:0] rdata;
+      @(posedge apb_clk);
+      t0 = $realtime;
+      apb_transfer(1'b0, A_ID, '0, rdata, error, completed, length);
+      first_ns = apb_last_end - t0;
+      for (real d = first_ns - 30.0; d < first_ns + 12.0; d += 1.7) begin
+        @(posedge apb_clk);
+        back_to_back_point(d, hit);
+        checked += hit;
+      end
+      note($sformatf("%0d second accesses started in the reset", checked));
+    end
+    check_reset_values();
   endtask
 
   // engine number
@@ -1969,9 +2138,85 @@ module txg_tb;
 
   // backpressure
 
+  // One ring's worth of short packets for every queue, each packet of the
+  // given lines at random offsets, so that packet starts and ends fall on
+  // every ring index. With marks, every packet is ended by a zero-length
+  // descriptor, which names the slot of the packet's last line.
+  task automatic ring_sweep(int lead, int lines, bit marks = 0);
+    for (int q = 0; q < NQ; q++) begin
+      int used = 0;
+      while (used < R) begin
+        int n = (used == 0 && lead > 0) ? lead : lines;
+        source_packet p = new_packet(q);
+        int offset;
+        if (n > R - used) n = R - used;
+        offset = urange(RS_MAIN, 0, 63);
+        add_random_buffer(p, n, offset, (n - 1) * 64 + urange(RS_MAIN, 1, 64 - offset), !marks);
+        if (marks) add_buffer(p, random_line_address(), 0, 1'b1);
+        push(p);
+        used += n;
+      end
+    end
+  endtask
+
+  // Rings full and the stream stopped, then released. One-line packets run
+  // at half rate in a slice, so a slice can miss its turn and rotation is
+  // checked only for longer packets.
+  task automatic sweep_rotation(int lead, int lines);
+    int checked = rotations;
+    cfg_ready_pm = 0;
+    ring_sweep(lead, lines);
+    wait_source_empty(20000);
+    while (outstanding > 0) core_cycles(1);
+    core_cycles(100);
+    check_rotation = lines > 1;
+    last_slice = -1;
+    cfg_ready_pm = 1000;
+    wait_drained(20000);
+    check_rotation = 0;
+    note($sformatf("%0d-line packets: %0d grants checked for rotation", lines, rotations - checked));
+    if (lines > 1 && rotations - checked < 4 * R / lines) fail("too few grants with every slice complete");
+  endtask
+
+  // Every line of the sweep is held until all are requested, so a slot that
+  // looks written before its new line arrives sends stale data.
+  task automatic sweep_held();
+    note("every ring index: lines held until the ring is read, packets ended by zero-length descriptors");
+    grow_credit_pool(NQ * R);
+    cfg_hold = 1;
+    ring_sweep(0, 1, 1'b1);
+    wait_source_empty(20000);
+    while (hold_list.size() < NQ * R) core_cycles(1);
+    core_cycles(100);
+
+    // answer in random order, so that lines meet busy banks
+    for (int i = hold_list.size() - 1; i > 0; i--) begin
+      int j = urange(RS_LINK, 0, i);
+      int t = hold_list[i];
+      hold_list[i] = hold_list[j];
+      hold_list[j] = t;
+    end
+    cfg_hold_release = 1000000;
+    wait_drained(20000);
+    cfg_hold = 0;
+    cfg_hold_release = 0;
+  endtask
+
   task automatic run_backpressure();
     power_on();
     start_engine(1);
+
+    note("every ring index: packet starts, ends and rotation");
+    cfg_interleave = 4;
+    sweep_rotation(0, 1);
+    sweep_rotation(0, 2);
+    sweep_rotation(1, 2);
+    sweep_rotation(0, 3);
+    sweep_rotation(0, 12);
+    sweep_rotation(4, 12);
+
+    sweep_held();
+    cfg_interleave = 1;
 
     note("round-robin over slices holding complete packets");
     cfg_ready_pm = 0;
@@ -1980,6 +2225,8 @@ module txg_tb;
     while (outstanding > 0) core_cycles(1);
     core_cycles(100);
     check_rotation = 1;
+    last_slice = -1;
+    rotations = 0;
     cfg_ready_pm = 1000;
     wait_drained(20000);
     check_rotation = 0;
