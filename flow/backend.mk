@@ -26,7 +26,9 @@ build/%/route/inputs.sha256: build/%/cts/inputs.sha256 FORCE
 	@$(call when_changed,$@,$(call route_inputs,$*),$(call layout_settings,$*),$(call route_run,$*))
 
 # GDS of the routed level, with the partitions' own GDS at the top
-final_macro_lefs = $(foreach macro,$(MACROS_$1),$(PLATFORM_DIR)/lef/$(macro).lef) \
+# The partitions' GDS bring their SRAMs along, which have abstracts only.
+final_srams = $(sort $(MACROS_$1) $(foreach block,$(BLACKBOXES_$1),$(MACROS_$(block))))
+final_macro_lefs = $(foreach macro,$(call final_srams,$1),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	$(foreach block,$(BLACKBOXES_$1),build/$(block)/views/$(block).lef)
 final_macro_gds = $(foreach block,$(BLACKBOXES_$1),build/$(block)/final/$(block).gds)
 final_inputs = $(final_dir)/$1.def flow/finish.py $(call final_macro_lefs,$1) $(call final_macro_gds,$1)

@@ -287,10 +287,10 @@ pdngen
 swap_scan_flops $scan_exclude
 
 # keep groups of cells in regions of the core
-# This follows the swap, which makes every flop anew. The placer reads a region through the group of cells that it bounds, and
-# keeps every other cell out. A region takes the cells
-# named by its patterns and then, in a few passes, the logic whose loads all
-# lie in it already.
+# This follows the swap, which makes every flop anew. The placer reads a
+# region through the group of cells that it bounds, and keeps every other
+# cell out. A region takes the cells named by its patterns and then, in a few
+# passes, the logic whose loads all lie in it already or are ports.
 proc region_members {patterns} {
   set block [ord::get_db_block]
   set members {}
@@ -319,9 +319,6 @@ proc region_members {patterns} {
           if {![dict exists $members [[$load getInst] getName]]} {
             set inside 0
           }
-        }
-        if {[llength [[$iterm getNet] getBTerms]] > 0} {
-          set inside 0
         }
       }
       if {$loads > 0 && $inside} {

@@ -13,12 +13,22 @@ bar_cells
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
 # place once by wire length to order the scan chains
-set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -density $place_density
 stitch_scan_chains $scan_max_flops $scan_bucket $scan_no_tail
 
 # place again with the chains in and timing weighed
 global_placement -timing_driven -incremental -density $place_density
+
+# drop the regions once their cells stand in them
+# A region keeps every other cell out, so the buffers that repair adds to
+# its nets would be pushed out to the nearest channel.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # repair slew, load and fanout
 # The functional constraints hold scan_en by case analysis, which keeps its net

@@ -59,7 +59,6 @@ set scan_bucket 5.0
 
 # placement
 set place_density 0.55
-set place_padding 0
 set write_views 1
 
 # routing

@@ -22,6 +22,11 @@ set macro_places {}
 set channel_width 12.0
 set slice_rise 10.8
 set east_strip_gap 2.0
+# The request partition stands 2.16 um off the west core edge, since its
+# D2H pins could not be reached on M6 in the margin alone.
+set req_inset 2.16
+set east_stage_from 120.0
+set east_stage_to 215.0
 
 # The partitions are laid out from the sizes of their views. The slices form
 # a 2x2 grid, slices 0 and 1 on top, and the request partition fills the
@@ -43,7 +48,7 @@ proc arrange_macros {} {
   lassign [block_size txg_slice] slice_width slice_height
   set channel $::channel_width
 
-  set req_x [expr {$::m5_pitch * ceil($::core_x0 / $::m5_pitch - 1e-6)}]
+  set req_x [expr {$::m5_pitch * ceil(($::core_x0 + $::req_inset) / $::m5_pitch - 1e-6)}]
   set req_y [floor_to [expr {$::core_y1 - $req_height}] $::block_pitch_y]
   set west_x [floor_to [expr {$req_x + $req_width + $channel}] $::m5_pitch]
   set east_x [floor_to [expr {$west_x + $slice_width + $channel}] $::m5_pitch]
@@ -53,13 +58,25 @@ proc arrange_macros {} {
     error "floorplan: the slices do not fit the core"
   }
 
-  set strip_x [expr {$east_x + $slice_width + $::east_strip_gap}]
-  set ::placement_regions [list [list east_strip \
-    [list [expr {$strip_x - $::core_x0}] 0.0 [expr {$::core_x1 - $::core_x0}] [expr {$::core_y1 - $::core_y0}]] \
-    {u_arbiter.* u_tx_out.* u_reset.u_east_sync.*}]]
+  # The stream buffers of slices 0 and 1 stand in the east strip beside the
+  # pin bands of slice 1, those of slices 2 and 3 beside the bands of slice 3,
+  # and the output stage between them, level with the stream pins. Spread
+  # over the strip, the buffers' inputs ran its whole height and overflowed
+  # it and the M7 over the east slices.
+  set strip_x [expr {$east_x + $slice_width + $::east_strip_gap - $::core_x0}]
+  set strip_x1 [expr {$::core_x1 - $::core_x0}]
+  set low_top [expr {$south_y + $::east_stage_from - $::core_y0}]
+  set high_bottom [expr {$south_y + $::east_stage_to - $::core_y0}]
+  set ::placement_regions [list \
+    [list east_buffers_south [list $strip_x 0.0 $strip_x1 $low_top] \
+      {u_arbiter.g_buffer?\\\[2* u_arbiter.g_buffer?\\\[3*}] \
+    [list east_output [list $strip_x $low_top $strip_x1 $high_bottom] \
+      {u_arbiter.busy* u_arbiter.mux_select* u_arbiter.previous* u_arbiter.select* u_tx_out.* u_reset.u_east_sync.*}] \
+    [list east_buffers_north [list $strip_x $high_bottom $strip_x1 [expr {$::core_y1 - $::core_y0}]] \
+      {u_arbiter.g_buffer?\\\[0* u_arbiter.g_buffer?\\\[1*}]]
   puts [format "floorplan: west column %.3f um, channels %.3f and %.3f um across, %.3f um up, east strip %.3f um" \
     $req_width [expr {$west_x - $req_x - $req_width}] [expr {$east_x - $west_x - $slice_width}] \
-    [expr {$north_y - $south_y - $slice_height}] [expr {$::core_x1 - $strip_x}]]
+    [expr {$north_y - $south_y - $slice_height}] [expr {$strip_x1 - $strip_x}]]
 
   set places {}
   lappend places [list txg_req west [expr {$req_x - $::core_x0}] south [expr {$req_y - $::core_y0}] R0]
@@ -83,7 +100,7 @@ set pin_regions {
   {west   8.0 126.0 {h2d_*}}
   {west 278.0 364.0 {d2h_*}}
   {south 12.0 420.0 {desc_* apb_* scan_* test_mode}}
-  {east  12.0 360.0 {tx_*}}
+  {east 136.0 226.0 {tx_*}}
 }
 
 # taps and power grid
@@ -109,7 +126,6 @@ set scan_bucket 5.0
 
 # placement
 set place_density 0.55
-set place_padding 0
 set write_views 0
 
 # routing

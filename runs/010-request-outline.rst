@@ -45,7 +45,7 @@ figure                 column, Q = 8     from netlist, 8   from netlist, 4
 =====================  ================  ================  ================
 die (um)               72.1 x 230.3      172.7 x 97.2      142.8 x 97.2
 core (um)              70.0 x 228.2      170.6 x 95.0      140.7 x 95.0
-utilization, routed    54.7%             54.3%             54.1%
+utilization, routed    54.7%             54.3%             54.2%
 setup WNS, SS (ps)     0                 +25.8             +42.2
 hold WNS, FF (ps)      0                 +10.5             +11.3
 register insertion     267 (max 287)     249 (max 263)     224 (max 249)
@@ -56,7 +56,14 @@ router violations      9                 0                 0
 =====================  ================  ================  ================
 
 Timing is at 1,000 ps on the extracted routed layout. The SS hold slack of
-the Q = 4 layout is +35.0 ps and the FF setup slack +121.8 ps. The 960 MHz
-base was not timed in these runs, and sign-off was not run on the new
-layout. The growth factor rests on one routed netlist; a netlist that grows
-more in repair comes out above 54% and needs a new measurement.
+the Q = 4 layout is +35.0 ps and the FF setup slack +121.8 ps.
+
+The sign-off command's slack and electrical checks at 960 MHz passed on the
+slack (setup +77.6 ps, hold +10.6 ps) and failed on slew: 18 pins, the worst
+359 ps against 320 ps, on buffers that repair had added before the global
+routes. Repair on the global routes now keeps 15% of the slew limit and 10%
+of the capacitance limit in hand, and the rerun passed both checks (setup
++78.8 ps, hold +10.6 ps). The other checks of sign-off were not run.
+
+The growth factor rests on one routed netlist; a netlist that grows more in
+repair comes out above 54% and needs a new measurement.

@@ -42,31 +42,31 @@ Four changes were tried at placement and global route, one at a time.
    halves abut exactly, which removes the 0.05 um gap that the router had
    found violations in.
 
-The first global route of arrangement 4 overflowed at the pin edge of the low
-halves, where the feedthrough crossed the south row on M6 beside the other
-traffic. The pin bands, which had started 3.6 um up, now start 14.4 um up, so
-that about 45% of the feedthrough crosses in the central band. The request
-partition still fits above slice 0's bands in a die of 740.9 x 370.4 um.
+The first global route of arrangement 4 left ten gcells one track over, two
+at the pin edge of the low halves and eight in one column at x 98.3 um. One
+free site beside every cell made the pin edge worse (73 gcells), because
+there the feedthrough crossed the south row on M6 beside the other traffic.
+The pin bands, which had started 3.6 um up, now start 14.4 um up, so that
+about 45% of the feedthrough crosses in the central band, and the pin edges
+came clear. The request partition still fits above slice 0's bands in a die
+of 740.9 x 370.4 um.
 
-Two settings were tried without a cause in the map and are not kept: a
-routability mode of the placer (the placement came out identical, on both
-the first and the incremental pass) and one free site beside every cell
-(73 gcells over, because it crowded the pin edges).
+A routability mode of the placer was tried as well and is not kept: the
+placement came out identical, on the first and on the incremental pass.
 
 =======================================  =============  =============
 figure                                   start          arrangement 4
 =======================================  =============  =============
 SRAMs from the core edge (um)            0              2.16
-banks on one channel                     none           0 and 1, 2 and 3
+channels that banks 0 and 1 face         3              1
 gap between paired SRAMs (um)            0.05           0 (abutting)
-pin bands (um up the edge)               27.8 to 134    14.4 to 78.7
+pin bands (um up the edge)               27.8 to 134    3.6 to 67.6
 placement WNS (ps)                       -190.4         -62.6
 WNS after the tree (ps)                  -50.5          -7.9
 global-route overflow (gcells)           1              10
 =======================================  =============  =============
 
-The ten gcells that remained formed one column at x 98.3 um, continued in
-run 012. The placement WNS is the slice's own register-to-register figure
-with ideal clocks, and the RTL changed between the two columns (commit
-c757a54 and the package at four queues), so the timing figures compare
-layouts of different netlists.
+The column at x 98.3 um is taken up in run 012. The placement WNS is the
+worst slack of all paths with ideal clocks. The RTL changed between the two
+columns (commit c757a54 and the package at four queues), so the timing
+figures compare layouts of different netlists.

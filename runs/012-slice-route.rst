@@ -43,7 +43,8 @@ setup slack routed, FF (ps)                                +108.4
 utilization, routed                                        52.4%
 register insertion (ps)                                    270 (max 284)
 skew (ps)                                                  23.5
-hold buffers                                               1,105
+hold buffers after the tree                                1,105
+hold cells, routed netlist                                 2,384
 =============================  ============  ============  ============
 
 Timing is at 1,000 ps on the extracted routed layout. The paths that set the
@@ -54,5 +55,10 @@ miss of 50.5 ps from ``h2d_valid`` into early clock-gate enables no longer
 appears with the RTL of commits c757a54 and 7721612. The views (LEF and
 Liberty at SS, TT and FF) were written from this layout.
 
-Sign-off of the slice was not run, so its slew, the 960 MHz base and the
-grid were not checked on this layout.
+The sign-off command's slack and electrical checks at 960 MHz passed on the
+slack (setup +19.2 ps, hold +5.7 ps, 36 of 36 items) and failed on slew: 29
+pins at up to 324.1 ps against 320 ps, all on buffers that the setup repair
+added after the last design repair (``rebuffer355/A``). The next run should
+repair slew again, with the same margin, after the timing repair on the
+global routes. A first attempt of this check was killed when the machine ran
+out of memory. The other checks of sign-off were not run.

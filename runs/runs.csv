@@ -21,3 +21,12 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 030,working tree on 0b73f7e (scratch at 850 ps),txg_req,eco,0.0,0.0,0.0,,0,,,from -75.6 ps by 30 sizes and 133 Vt swaps (0.91%) to +8.6 ps; equivalent; frozen passed with 5 moved cells excepted
 030,working tree on 0b73f7e (scratch at 780 ps),txg_req,eco,-18.5,-1000.3,0.0,,0,,,from -145.6 ps with 523 of 539 changes; equivalent; the budget runs out near a 10% miss
 030,working tree on 0b73f7e (scratch copy of the slice),txg_slice,eco,0.0,0.0,0.0,,0,,,start +9.2 ps SS and +6.4 ps FF; scan_en tree repaired with case analysis lifted; 3 of 1573 changes; sign-off frozen slack and electrical pass at 1.0 ns
+012,working tree on 7721612,txg_slice,route,0.0,0.0,0.0,16,0,,52.4,detailed routing with 16 single-track gcells: 0 violations; setup +4.9 ps SS; hold +10.7 ps FF
+013,working tree on 7721612,txg_top,global_route,-1383.1,-641963.7,-188.0,20000,,,,east-strip region held nothing: the scan swap had made its flops anew after the region took them
+013,working tree on 7721612,txg_top,global_route,,,,11115,,,,region after the swap; buffer inputs ran the strip's full height
+013,working tree on 7721612,txg_top,global_route,-686.2,-58658.2,-7.2,11622,,,,buffers split north and south; port drivers pushed out of the fence into the channels
+013,working tree on 7721612,txg_top,global_route,-144.7,-644.5,0.0,4,,,,port drivers in the region and regions dropped after placement; 4 gcells at the D2H pins in the margin
+013,working tree on 7721612,txg_top,route,0.0,0.0,0.0,0,0,,,WNS -128.2 ps after the tree; request partition 2.16 um off the west edge; tree misses: pins at 429 to 476 ps and top registers at 727 ps
+012,working tree on 7721612,txg_slice,sign-off slack and electrical,0.0,0.0,0.0,16,0,,52.4,960 MHz: setup +19.2 ps and hold +5.7 ps; 29 pins over the 320 ps slew limit by up to 4.1 ps
+010,working tree on 7721612,txg_req,sign-off slack and electrical,0.0,0.0,0.0,0,0,,54.2,960 MHz: setup +78.8 ps and hold +10.6 ps; both checks pass
+013,working tree on 7721612,txg_top,sign-off slack and electrical,-2895.3,,-62.6,0,0,,,960 MHz: functional mode and electrical pass; shift mode misses on scan_out and scan_in[0] paths and core_rst_n removal
