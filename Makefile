@@ -65,7 +65,7 @@ build/%/synth/counts.txt: build/%/synth/inputs.sha256 FORCE
 	@$(call when_changed,build/$*/synth/counts.sha256,build/$*/synth/$*.v scripts/count_cells.py,,\
 	  python3 scripts/count_cells.py build/$*/synth/$*.v > $@ && cat $@)
 
-.PHONY: all synth equiv equiv-placed model test ci early bench-check clean FORCE
+.PHONY: all synth equiv equiv-placed model test ci early bench-check signoff clean FORCE
 
 # Keep every stamp and result that a chain of pattern rules builds
 .SECONDARY:
@@ -86,7 +86,7 @@ equiv-placed: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/equiv_placed/inputs
 
 # Sign-off groups that need only the sources, for each level
 # The three levels share one testbench, so the runs go side by side.
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 bench-check:
 	@pids=; for level in $(LEVELS); do \
 	  echo "bench-check: $$level"; \
@@ -102,6 +102,32 @@ early: place
 	signoff run signoff/txg_slice.toml --early build/txg_slice/place/placed.def
 	signoff run signoff/txg_req.toml --early build/txg_req/synth/txg_req.v
 	signoff run signoff/txg_top.toml --early build/txg_top/synth/txg_top.v
+
+# Full sign-off of every level from a clean checkout, ECO rounds included
+# Partitions come first, because the top's levels check reads their runs.
+# The base is timed at 960 MHz, so the sign-off runs go without
+# CORE_PERIOD_PS; each run has its own folder. Every step runs, and the
+# target fails at the end if any of them failed.
+signoff:
+	@status=0; \
+	$(MAKE) final views LEVEL="txg_slice txg_req" || status=1; \
+	$(MAKE) final LEVEL=txg_top || status=1; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  env -u CORE_PERIOD_PS signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) measure LEVEL="$(LEVELS)" || status=1; \
+	$(MAKE) measure-flat || status=1; \
+	for level in $(LEVELS); do \
+	  python3 scripts/scan_shift.py $$level || status=1; \
+	  python3 scripts/xcheck.py $$level || status=1; \
+	done; \
+	$(MAKE) eco LEVEL="$(LEVELS)" || status=1; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level ECO"; \
+	  env -u CORE_PERIOD_PS signoff run signoff/$${level}_eco.toml --out build/signoff/$${level}_eco || status=1; \
+	done; \
+	exit $$status
 
 # Continuous integration
 ci: LEVEL = txg_slice

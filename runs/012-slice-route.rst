@@ -62,3 +62,8 @@ added after the last design repair (``rebuffer355/A``). The next run should
 repair slew again, with the same margin, after the timing repair on the
 global routes. A first attempt of this check was killed when the machine ran
 out of memory. The other checks of sign-off were not run.
+
+The congestion map of the last global route is ``012-slice-congestion.png``
+(gcells over capacity in red, SRAMs in blue): the sixteen gcells that are one
+track over lie in the central band and at the pin edge of bank 0, and none
+lies on the feedthrough's rows over the SRAMs.
