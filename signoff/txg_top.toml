@@ -2,6 +2,9 @@
 include = "signoff/txg_top.limits.toml"
 design = "designs/txg_top.json"
 
+# the flat top with four slices is large
+patience = 3
+
 [files]
 synth = "build/txg_top/synth/txg_top.v"
 def = "build/txg_top/final/txg_top.def"
@@ -111,6 +114,12 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizers pass the reset ports straight through for scan"
+
+# APB inputs that the register file has no use for
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable field lies in bits 1 to 0 and a counter clears on any write, so the upper write data is not carried across the crossing; an access starts in its setup cycle and PREADY rises only in the access phase, so PENABLE adds nothing"
 
 # scan flops and chains are added by the layout flow
 [[inserted]]
