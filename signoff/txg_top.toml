@@ -99,7 +99,7 @@ reason = "held address, data and response, read only after the synchronized requ
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.core_running"]
+from = ["u_reset.second_stage[5]"]
 reason = "the APB side watches the core reset to end accesses with PSLVERR"
 
 # reset ports, asynchronous assertion
