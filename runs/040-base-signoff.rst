@@ -60,3 +60,30 @@ The SRAM paths rest on the typical-only fakeram views with a 10% derate, so
 their figures are estimates. Power and IR drop come from the workload run on
 the final netlist, with 4 mW per 64x256, 5 mW per 256x128 and 3 mW per 256x64
 macro.
+
+Top
+---
+
+The top's run started after the partitions' and had not finished when these
+figures were taken, so its timing, electrical, layout and deck checks are not
+yet recorded here. The checks that had ended::
+
+  PASS  size, equiv, rtl, placement, grid
+  PASS  bench        16 of 16 items passed, 373 s
+  PASS  coverage     4 of 4 items passed, 502 s
+  PASS  gatesim      24 of 24 items passed, 569 s
+  PASS  mutants      2 of 2 items passed, 1439 s
+  FAIL  structure    5 of 6 items passed, 79 s
+          fail unread_input: 31 unread inputs ...: apb_penable, apb_pwdata[10] ...
+  FAIL  crossings    3 of 7 items passed, 629 s
+          fail unlisted/func: u_reset.second_stage[5] (core_clk) to
+               u_apb.u_core_running_sync.first_stage (apb_clk)
+          fail synchroniser/u_apb.request: u_apb.request reaches scan_out[0]
+          fail reset/core_rst_n: core_rst_n to u_desc.ready: stage 1 of 2 ...
+
+The unread APB inputs are now allowed with their reason (the register file
+uses write data bits 1 to 0 only, and an access starts in its setup cycle),
+and the crossing into the APB side's reset synchronizer is named by its
+source register. The chain that ends on ``u_apb.request`` and the raw reset
+reaching the descriptor stage's registers are listed in
+``signoff/pending`` and not yet fixed. None of these was rerun.
