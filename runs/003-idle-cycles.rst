@@ -5,7 +5,9 @@ The workload run of the testbench must show no idle cycle at ``tx_*`` in its
 6,000-cycle steady-state window. With the bench's default seed it passed at
 Q = 8 (61.42 GB/s, no idle cycle) and fails at Q = 4 by one idle cycle
 (61.41 GB/s). Other seeds of the bench's link model fail at both sizes. The
-miss stands in ``tb/pending``. These are RTL runs of the bench in the
+run now reports the figure and the sign-off goal ``bench_stream_idle_cycles``
+(at most 0) judges it, so that the runs that reuse the workload's activity can
+go on; the miss stands in ``signoff/pending``. These are RTL runs of the bench in the
 simulator, commit 33165d3 and later.
 
 Cause
