@@ -22,8 +22,8 @@ module txg_top_desc (
   logic         head_free;
   logic         skid_valid_next;
 
-  // The port's ready also drops with the synchronized reset, two edges ahead of the
-  // tree's reset of this stage.
+  // The port's ready also drops with the port reset, one edge ahead of the tree's
+  // reset of this stage.
   assign desc_ready = ready && port_rst_n;
   assign accept     = desc_valid && desc_ready;
   assign head_free  = !req_valid || req_ready;

@@ -8,7 +8,7 @@ module txg_top_reset
   input  logic              apb_rst_n,
   input  logic              test_mode,
 
-  // synchronized resets, asserted at once
+  // port gating, one edge behind the synchronizers
   output logic              core_port_rst_n,
   output logic              east_port_rst_n,
   output logic              apb_sync_rst_n,
@@ -26,6 +26,7 @@ module txg_top_reset
   localparam int EAST_BRANCH   = SLICES + 2;
 
   logic                core_sync_rst_n;
+  logic                east_sync_rst_n;
   logic [BRANCHES-1:0] first_stage;
   logic [BRANCHES-1:0] second_stage;
 
@@ -43,7 +44,7 @@ module txg_top_reset
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (east_port_rst_n)
+    .rst_sync_n (east_sync_rst_n)
   );
 
   // register bus reset
@@ -54,7 +55,14 @@ module txg_top_reset
     .rst_sync_n (apb_sync_rst_n)
   );
 
-  assign core_port_rst_n = core_sync_rst_n;
+  // gate the ports one edge behind the synchronizers
+  // A plain register keeps the raw reset, which clears the synchronizers at
+  // once, off the data paths of the port logic. The ports still drop at the
+  // first edge with the reset asserted.
+  always_ff @(posedge core_clk) begin
+    core_port_rst_n <= core_sync_rst_n;
+    east_port_rst_n <= east_sync_rst_n;
+  end
 
   // Keep one pair of flops per branch. They are equal from reset on and must not be merged,
   // because each pair is placed next to its own partition.
