@@ -26,9 +26,7 @@ source [file join [file dirname [info script]] txg_top.ports.sdc]
 
 # Reset ports
 # Both resets assert asynchronously at their synchronizers and deassert
-# through them, so only a bound applies. It also covers the assertion's way
-# through the synchronizers to d2h_valid, desc_ready and tx_tvalid, which must
-# arrive within 1 ns less the output budget.
+# through them, so only a bound applies.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] 1000.0
 # The synchronizers resolve the release, so the ports have no hold relation to
 # either clock.

@@ -51,13 +51,24 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # Scan chains
 # The top brings each chain to its own port on the south edge, so 30% each
-# way is plenty.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# way is plenty. Chain 0 holds the APB side's flip-flops and shifts on
+# apb_clk, every other chain on core_clk.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 1} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $core_period}] $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
+set apb_scan_input [get_ports {scan_in[0]}]
+set apb_scan_output [get_ports {scan_out[0]}]
+set_input_delay {*}$apb_outside -max [expr {0.30 * $apb_period}] $apb_scan_input
+set_input_delay {*}$apb_outside -min 0.0 $apb_scan_input
+set_output_delay {*}$apb_outside -max [expr {0.30 * $apb_period}] $apb_scan_output
+set_output_delay {*}$apb_outside -min 0.0 $apb_scan_output
 
 # APB crossing
 # The request and the acknowledge pass two-flop synchronizers, while the

@@ -18,14 +18,6 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] txg_top.ports.sdc]
 
-# Scan chain ports
-# A chain holds flip-flops of one clock, and which clock a port serves is set
-# when the chains are stitched, so each port is timed against apb_clk too.
-set_input_delay {*}$apb_outside -max [expr {0.30 * $apb_period}] -add_delay $scan_inputs
-set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_inputs
-set_output_delay {*}$apb_outside -max [expr {0.30 * $apb_period}] -add_delay $scan_outputs
-set_output_delay {*}$apb_outside -min 0.0 -add_delay $scan_outputs
-
 # Reset ports
 # test_mode takes the resets straight from the ports, which the tester drives
 # in step with the shift clocks.

@@ -41,9 +41,10 @@ ports by name as *Interface and registers*, section Ports, lists them.
      - chip test controller
      - tie both to 0 in functional operation
 
-Bits 7 to 0 of ``scan_in`` and ``scan_out`` belong to the top's chains (one
-clocked by ``apb_clk``, the others by ``core_clk``), bits 14 to 8 to the
-request partition, and bits 62 to 15 to slices 0 to 3, 12 bits each. In ``test_mode`` the block's
+Bits 7 to 0 of ``scan_in`` and ``scan_out`` belong to the top's chains (bit 0
+shifts on ``apb_clk``, bits 7 to 1 on ``core_clk``), bits 14 to 8 to the
+request partition, and bits 62 to 15 to slices 0 to 3, 12 bits each, all on
+``core_clk``. In ``test_mode`` the block's
 synchronized resets are driven straight from ``core_rst_n`` and
 ``apb_rst_n``, so the test controller controls them from the reset ports.
 

@@ -611,7 +611,7 @@ the width of ``scan_in`` and ``scan_out``.
      - 7,700
    * - ``txg_top``
      - about 6,900
-     - 8 (``TOP_CHAINS``), 7 on ``core_clk`` and 1 on ``apb_clk``
+     - 8 (``TOP_CHAINS``), chain 0 on ``apb_clk`` and 7 on ``core_clk``
      - 8,800
    * - all
      -

@@ -240,7 +240,7 @@ proc stitch_scan_chains {max_flops bucket no_tail} {
 
   # share the chains among the clocks, the spare ones to the largest
   set sizes {}
-  foreach source [dict keys $domains] {
+  foreach source [lsort [dict keys $domains]] {
     lappend sizes [list [llength [dict get $domains $source]] $source]
   }
   set sizes [lsort -integer -decreasing -index 0 $sizes]
@@ -263,9 +263,11 @@ proc stitch_scan_chains {max_flops bucket no_tail} {
   }
 
   # join each group from its scan input to its scan output
+  # The clocks go in name order, so that the top's chain 0 is the one on
+  # apb_clk, which its constraints time against that clock.
   set chain 0
   set bucket_dbu [ord::microns_to_dbu $bucket]
-  foreach source [dict keys $domains] {
+  foreach source [lsort [dict keys $domains]] {
     foreach group [split_flops [dict get $domains $source] [dict get $shares $source]] {
       set port_in [lindex $ports $chain]
       set port_out [string map {scan_in scan_out} $port_in]
