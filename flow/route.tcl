@@ -139,9 +139,13 @@ report_step_timing $out_dir global_route
 # repair on the global routes
 set hold_margin_ps 10
 # The slews of the extracted layout came out up to 40 ps over those of the
-# global routes, so repair keeps a margin.
+# global routes, so repair keeps a margin. The hold on scan_en is lifted here
+# as at placement, since the enable's tree is routed by now and its slew is
+# judged in every mode.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin_ps
