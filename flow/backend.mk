@@ -7,7 +7,7 @@ timed = /usr/bin/time -v -o $1/resources.txt
 
 # Clock tree, SRAM taps and timing repair of one level
 cts_dir = build/$1/cts
-cts_inputs = build/$1/place/placed.odb $(SDC_$1) flow/cts.tcl $(call layout_scripts,$1)
+cts_inputs = build/$1/place/placed.odb $(SDC_$1) flow/cts.tcl $(call layout_scripts,$1) $(if $(BLACKBOXES_$1),flow/trunk.tcl)
 cts_run = mkdir -p $(cts_dir) && LEVEL=$1 PLACED_DB=build/$1/place/placed.odb SDC=constraints/$1.func.sdc STAGE_DIR=$(cts_dir) \
 	$(call timed,$(cts_dir)) $(PNR) -threads $(PNR_THREADS) -exit flow/cts.tcl 2>&1 | tee $(cts_dir)/cts.log
 

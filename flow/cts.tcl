@@ -35,14 +35,25 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
+# take the partitions' clock pins off the tree too, for a trunk of their own
+if {[info exists clock_trunk]} {
+  source $flow_dir/trunk.tcl
+  set trunk_pins [take_block_clock_pins $block_masters]
+}
+
 # build the register tree
 set tree_skew_ps 40
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L -max_skew $tree_skew_ps
+set tree_buffers [lmap size {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f} {format %s_ASAP7_75t_%s $size $clock_flavor}]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_$clock_flavor -max_skew $tree_skew_ps
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $out_dir/cts.rpt
+
+# drive the partitions from the trunk, and delay the register tree to them
+if {[info exists clock_trunk]} {
+  build_clock_trunk $trunk_pins $out_dir
+}
 
 # the mean early and late arrival of a clock edge at a pin, in ps
 proc clock_arrival {pin scene} {
@@ -100,7 +111,7 @@ foreach name $srams {
   } else {
     set buffer_x [expr {[$outline xMax] + $gap}]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] \
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$clock_flavor] \
     "sram_tap_[regsub -all {[^A-Za-z0-9]+} $name _]"]
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
@@ -120,7 +131,7 @@ detailed_placement
 # with five buffer sizes, and a second pass settles the loads that the
 # first pass added.
 set taps [tree_taps]
-set tap_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set tap_sizes [lmap size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx10} {format %s_ASAP7_75t_%s $size $clock_flavor}]
 set tap_tries 10
 foreach pass {1 2} {
   dict for {name buffer} $sram_buffers {

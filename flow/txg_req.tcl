@@ -51,6 +51,10 @@ set grid_straps {
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 set macro_connects {{M4 M5} {M5 M6}}
 
+
+# clock tree
+set clock_flavor L
+
 # scan
 set scan_max_flops 1100
 set scan_exclude {}

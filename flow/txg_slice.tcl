@@ -81,6 +81,12 @@ set grid_straps {
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 set macro_connects {{M4 M5} {M5 M6}}
 
+
+# clock tree
+# The slice's tree is of SLVT cells, since the flat insertion from the top's
+# clock pin to the farthest slice's registers is bound by 595 ps.
+set clock_flavor SL
+
 # scan
 set scan_max_flops 1100
 set scan_exclude {}

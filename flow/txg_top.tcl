@@ -71,7 +71,7 @@ proc arrange_macros {} {
     [list east_buffers_south [list $strip_x 0.0 $strip_x1 $low_top] \
       {u_arbiter.g_buffer?\\\[2* u_arbiter.g_buffer?\\\[3*}] \
     [list east_output [list $strip_x $low_top $strip_x1 $high_bottom] \
-      {u_arbiter.busy* u_arbiter.mux_select* u_arbiter.previous* u_arbiter.select* u_tx_out.* u_reset.u_east_sync.*}] \
+      {u_arbiter.busy* u_arbiter.mux_select* u_arbiter.previous* u_arbiter.select* u_tx_out.* u_reset.u_east_sync.* u_reset.east_port_rst_n*}] \
     [list east_buffers_north [list $strip_x $high_bottom $strip_x1 [expr {$::core_y1 - $::core_y0}]] \
       {u_arbiter.g_buffer?\\\[0* u_arbiter.g_buffer?\\\[1*}]]
   puts [format "floorplan: west column %.3f um, channels %.3f and %.3f um across, %.3f um up, east strip %.3f um" \
@@ -116,6 +116,12 @@ set grid_straps {
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch {0.078 0.078}}}
 set macro_connects {{M6 M7 -cut_pitch {0.078 0.078}}}
 
+
+# clock tree
+# The top's tree and trunk are of SLVT cells, the fastest the kit has, since
+# the farthest partition's branch runs about 690 um from the corner.
+set clock_flavor SL
+
 # scan
 # The reset synchronizers keep their asynchronous flops, and no chain ends on
 # the first stage of a crossing.
@@ -123,6 +129,43 @@ set scan_max_flops 1100
 set scan_exclude {*u_reset.u_*_sync.stages*}
 set scan_no_tail {*_sync.first_stage*}
 set scan_bucket 5.0
+
+# channel blockages, in core coordinates
+# The stream output's logic spilled from the east strip into the mouth of the
+# middle channel, and the wires that cross there overflowed. The channels
+# keep only the trunk and repair buffers.
+set channel_blockages {
+  {145.0  178.57 672.5  190.54}
+  {407.76  10.63 419.74 358.48}
+}
+
+# clock trunk
+# The trunk runs from the clock pin at the southwest corner through the west
+# column and the channels, so that no buffer stands on a partition, with a
+# repeater every 100 um at most. The branch points are in die coordinates:
+# one in the west column, one where the west and the middle channels cross.
+# Each partition's branch ends beside its clock pin, and the early branches
+# and the top's own register tree are padded, so that the registers of the
+# top and of the partitions are clocked together.
+set clock_trunk {
+  {west    port    100.0  185.64}
+  {channel west    152.08 185.64}
+  {centre  channel 414.83 185.64}
+}
+set trunk_sinks {
+  u_req    west
+  u_slice0 channel
+  u_slice2 channel
+  u_slice1 centre
+  u_slice3 centre
+}
+set trunk_step 100.0
+set trunk_root_buffer BUFx24_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_pad_buffer BUFx6f_ASAP7_75t_L
+set trunk_pin_gap 2.0
+set trunk_tolerance_ps 8
+set trunk_pad_limit 20
 
 # placement
 set place_density 0.55
