@@ -86,7 +86,7 @@ equiv-placed: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/equiv_placed/inputs
 
 # Sign-off groups that need only the sources, for each level
 # The three levels share one testbench, so the runs go side by side.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 bench-check:
 	@pids=; for level in $(LEVELS); do \
 	  echo "bench-check: $$level"; \
