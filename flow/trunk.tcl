@@ -65,8 +65,11 @@ proc trunk_buffer {name master x y input} {
   return $net
 }
 
-# run repeaters from one point to another, along x first, and return the last net
-proc trunk_path {name x0 y0 x1 y1 input} {
+# run repeaters from one point to another, along x first
+# With an inverter named for the hops, each stage inverts, and the last stage
+# of a branch to a sink is a buffer wherever that keeps the sink's edge
+# rising. Returns the last net and the count of inversions mod 2.
+proc trunk_path {name x0 y0 x1 y1 input parity sink} {
   set across [expr {abs($x1 - $x0)}]
   set length [expr {$across + abs($y1 - $y0)}]
   set hops [expr {max(1, int(ceil($length / $::trunk_step - 1e-6)))}]
@@ -81,9 +84,17 @@ proc trunk_path {name x0 y0 x1 y1 input} {
       set rise [expr {$distance - $across}]
       set y [expr {$y0 + ($y1 >= $y0 ? $rise : -$rise)}]
     }
-    set net [trunk_buffer ${name}_$hop $::trunk_buffer $x $y $net]
+    set master $::trunk_buffer
+    if {$::trunk_inverter ne "" && !($sink && $hop == $hops && $parity == 0)} {
+      set master $::trunk_inverter
+      set parity [expr {1 - $parity}]
+    }
+    set net [trunk_buffer ${name}_$hop $master $x $y $net]
   }
-  return $net
+  if {$sink && $parity} {
+    error "trunk: the branch $name ends inverted"
+  }
+  return [list $net $parity]
 }
 
 # the point just outside a partition's edge beside its clock pin, in um
@@ -170,13 +181,14 @@ proc build_clock_trunk {pins out_dir} {
   set port_x [ord::dbu_to_microns [$port_box xCenter]]
   set port_y [expr {max([ord::dbu_to_microns [$port_box yCenter]], [ord::dbu_to_microns [[$block getCoreArea] yMin]])}]
   set root_net [trunk_buffer trunk_root $::trunk_root_buffer $port_x $port_y $port_net]
-  set nodes [dict create port [list $port_x $port_y $root_net]]
+  set nodes [dict create port [list $port_x $port_y $root_net 0]]
 
   # lay the branch points
   foreach node $::clock_trunk {
     lassign $node name parent x y
-    lassign [dict get $nodes $parent] x0 y0 net
-    dict set nodes $name [list $x $y [trunk_path trunk_$name $x0 $y0 $x $y $net]]
+    lassign [dict get $nodes $parent] x0 y0 net parity
+    lassign [trunk_path trunk_$name $x0 $y0 $x $y $net $parity 0] net parity
+    dict set nodes $name [list $x $y $net $parity]
   }
 
   # run a branch to each partition
@@ -184,9 +196,9 @@ proc build_clock_trunk {pins out_dir} {
     if {$inst_name ni $pins} {
       error "trunk: $inst_name is no partition of this level"
     }
-    lassign [dict get $nodes $parent] x0 y0 net
+    lassign [dict get $nodes $parent] x0 y0 net parity
     lassign [pin_point $inst_name] x y
-    set branch [trunk_path trunk_[regsub -all {[^A-Za-z0-9]+} $inst_name _] $x0 $y0 $x $y $net]
+    set branch [lindex [trunk_path trunk_[regsub -all {[^A-Za-z0-9]+} $inst_name _] $x0 $y0 $x $y $net $parity 1] 0]
     [[$block findInst $inst_name] findITerm core_clk] connect $branch
   }
   foreach inst_name $pins {

@@ -144,7 +144,9 @@ set channel_blockages {
 # column and the channels, so that no buffer stands on a partition, with a
 # repeater every 100 um at most. The branch points are in die coordinates:
 # one in the west column, one where the west and the middle channels cross.
-# Each partition's branch ends beside its clock pin, and the early branches
+# Inverters make the hops, as they are about 8% faster than buffers over
+# the same length at SS, and a buffer ends a branch where the edge must be
+# turned back. Each partition's branch ends beside its clock pin, and the early branches
 # and the top's own register tree are padded, so that the registers of the
 # top and of the partitions are clocked together.
 set clock_trunk {
@@ -161,6 +163,7 @@ set trunk_sinks {
 }
 set trunk_step 100.0
 set trunk_root_buffer BUFx24_ASAP7_75t_SL
+set trunk_inverter INVx13_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_pad_buffer BUFx6f_ASAP7_75t_L
 set trunk_pin_gap 2.0

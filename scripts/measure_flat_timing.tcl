@@ -68,7 +68,14 @@ proc measure {corner mode insertion_limit skew_limit} {
   report_checks -path_delay min -digits 1 -group_path_count 3
 
   # measure the tree at every register and SRAM clock pin
-  set registers [all_registers -clock [get_clocks $::clock_name] -edge_triggered -clock_pins]
+  # The SRAMs are clocked ahead of their registers on purpose, so they count
+  # for the insertion and not for the skew.
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks $::clock_name] -edge_triggered -clock_pins] {
+    if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+      lappend registers $pin
+    }
+  }
   set srams {}
   foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
     lappend srams [get_pins [get_full_name $cell]/clk]
