@@ -6,10 +6,16 @@ VIEW_CORNERS = SS TT FF
 timed = /usr/bin/time -v -o $1/resources.txt
 
 # Clock tree, SRAM taps and timing repair of one level
+# A level that lists further modes gets their hold repaired after the tree,
+# each in a session of its own.
+HOLD_MODES_txg_top = shift
 cts_dir = build/$1/cts
-cts_inputs = build/$1/place/placed.odb $(SDC_$1) flow/cts.tcl $(call layout_scripts,$1) $(if $(BLACKBOXES_$1),flow/trunk.tcl)
+cts_inputs = build/$1/place/placed.odb $(SDC_$1) flow/cts.tcl $(call layout_scripts,$1) $(if $(BLACKBOXES_$1),flow/trunk.tcl) \
+	$(if $(HOLD_MODES_$1),flow/hold_mode.tcl $(foreach mode,$(HOLD_MODES_$1),constraints/$1.$(mode).sdc))
+hold_mode_run = && LEVEL=$1 MODE=$2 STAGE_DIR=$(cts_dir) $(PNR) -threads $(PNR_THREADS) -exit flow/hold_mode.tcl 2>&1 | tee $(cts_dir)/hold_$2.log
 cts_run = mkdir -p $(cts_dir) && LEVEL=$1 PLACED_DB=build/$1/place/placed.odb SDC=constraints/$1.func.sdc STAGE_DIR=$(cts_dir) \
-	$(call timed,$(cts_dir)) $(PNR) -threads $(PNR_THREADS) -exit flow/cts.tcl 2>&1 | tee $(cts_dir)/cts.log
+	$(call timed,$(cts_dir)) $(PNR) -threads $(PNR_THREADS) -exit flow/cts.tcl 2>&1 | tee $(cts_dir)/cts.log \
+	$(foreach mode,$(HOLD_MODES_$1),$(call hold_mode_run,$1,$(mode)))
 
 build/%/cts/inputs.sha256: build/%/place/inputs.sha256 FORCE
 	@$(call when_changed,$@,$(call cts_inputs,$*),$(call layout_settings,$*),$(call cts_run,$*))
@@ -88,7 +94,10 @@ FLAT_CORNERS = SS FF
 FLAT_COPIES = u_req=txg_req u_slice0=txg_slice u_slice1=txg_slice u_slice2=txg_slice u_slice3=txg_slice
 flat_spefs = - build/txg_top/final/txg_top.$(call lower,$1).spef \
 	$(foreach copy,$(FLAT_COPIES),$(word 1,$(subst =, ,$(copy))) build/$(word 2,$(subst =, ,$(copy)))/final/$(word 2,$(subst =, ,$(copy))).$(call lower,$1).spef)
-flat_run = CORNER=$2 MODE=$1 TOP=txg_top SDC=constraints/txg_top.$1.sdc NETLISTS="$(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/final/$(level).v)" \
+# The timer passes no edge through a clock gate whose test enable is held
+# high, so shift mode is timed with scan_en free.
+FLAT_LIFT_shift = scan_en
+flat_run = CORNER=$2 MODE=$1 LIFT_PORTS="$(FLAT_LIFT_$1)" TOP=txg_top SDC=constraints/txg_top.$1.sdc NETLISTS="$(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/final/$(level).v)" \
 	SPEFS="$(call flat_spefs,$2)" MACRO_LIBS="$(foreach macro,$(sort $(MACROS_txg_slice) $(MACROS_txg_req)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
 	sta -no_splash -exit scripts/measure_flat_timing.tcl 2>&1 | tee build/txg_top/final/flat_$1_$(call lower,$2).log
 

@@ -60,6 +60,15 @@ proc measure {corner mode insertion_limit skew_limit} {
   read_sdc [setting SDC]
   set_propagated_clock [all_clocks]
 
+  # free the ports whose hold would stop the clock in the timer
+  # A clock gate whose test enable is held at 1 passes no edge in the timer,
+  # so a mode that holds scan_en high is timed with it free. Both inputs of
+  # every scan mux are then timed, which covers the shift paths.
+  foreach port [setting LIFT_PORTS " "] {
+    puts "flat timing: $port timed free in $mode mode"
+    unset_case_analysis [get_ports $port]
+  }
+
   # report slack
   set units [sta::unit_scale time]
   set setup [expr {[sta::worst_slack_cmd max] / $units}]
