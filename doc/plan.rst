@@ -260,10 +260,26 @@ the first clock tree of the top must confirm this branch against its 250 ps
 before the partition pins are fixed. The trunk is routed on M5 to M7 with wide
 buffers, whose low resistance keeps the long branches within budget.
 
+The trunk as built is a chain of SLVT inverters (``INVx13``) at most 100 um
+apart, laid by the top's clock tree step from the corner pin through the
+west column to a branch point where the west and middle channels cross, and
+from there along the channels to a buffer beside each partition's clock
+pin, so that no trunk cell stands on a partition. The tree builder clocks
+the top's own registers without the partitions. Each early branch, and the
+root of the register tree, is then padded with buffers until the
+partitions' registers (branch arrival plus the view's clock tree path) and
+the top's registers meet at the latest of them. The branch to slice 1
+comes to about 304 ps at SS, over the 250 ps budget, since the kit's
+fastest repeater covers about 42 ps per 100 um there. The flat insertion
+stays within its cap, because the slice tree, also of SLVT cells, takes
+about 245 ps.
+
 Clock skew. Of the 100 ps, 50 ps is allowed among the registers of one
 partition and 30 ps between the clock pins of the partitions, which leaves
 20 ps of margin. Each partition's timing view carries its measured insertion,
-and the top balances its trunk taps to it.
+and the top balances its trunk taps to it. The SRAMs are clocked ahead of
+their registers on purpose (see below) and count for the insertion, not for
+the skew.
 
 Hold at the SRAM pins. Every SRAM input needs 50 ps of hold at every corner.
 A scan flop launches in about 33 ps at FF, so a direct path from a flop misses

@@ -30,3 +30,6 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 012,working tree on 7721612,txg_slice,sign-off slack and electrical,0.0,0.0,0.0,16,0,,52.4,960 MHz: setup +19.2 ps and hold +5.7 ps; 29 pins over the 320 ps slew limit by up to 4.1 ps
 010,working tree on 7721612,txg_req,sign-off slack and electrical,0.0,0.0,0.0,0,0,,54.2,960 MHz: setup +78.8 ps and hold +10.6 ps; both checks pass
 013,working tree on 7721612,txg_top,sign-off slack and electrical,-2895.3,,-62.6,0,0,,,960 MHz: functional mode and electrical pass; shift mode misses on scan_out and scan_in[0] paths and core_rst_n removal
+041,working tree on 9f40734 (LVT buffer trunk),txg_top,global_route,,,,58,,,,trunk branch to slice 1 at 381.8 ps estimated; stream output cells in the middle channel's east mouth
+041,9f40734,txg_top,route,-49.4,-1233.3,0.0,0,0,,,SLVT buffer trunk: branch 333.6 ps; flat insertion 602.0 ps and skew 104.9 ps with SRAMs counted
+041,3314d43,txg_top,route,-16.2,-60.8,0.0,0,0,,,SLVT inverter trunk: branch 304.2 ps; flat insertion 577.1 ps and register skew 66.1 ps at SS
