@@ -161,7 +161,10 @@ Cycle behaviour modelled:
 7. The scheduler, when no packet is chosen to follow, picks round-robin a
    queue with a complete packet, else one whose head line is valid and whose
    end-of-packet slot is allocated. For the queue being framed it looks at the
-   packet after the current one.
+   packet after the current one. The RTL now chooses the packet to follow
+   again every cycle until the framed one ends (runs/003); the model keeps
+   the earlier rule, which fixes the choice at the first chance, and has not
+   been rerun on the new one.
 8. An allocation record writes the slot's metadata, or a mark record sets end
    of packet on the last slot allocated to its queue.
 9. The yield for the next cycle and the stall are computed and registered.

@@ -109,6 +109,7 @@ module txg_req
   logic [9:0]              reissue_tag;
   logic                    reissue_take;
   logic                    retry_empty;
+  logic                    retry_waiting;
 
   // requests
   logic                    issue_valid;
@@ -249,6 +250,7 @@ module txg_req
     .reissue_ready     (reissue_ready),
     .reissue_tag       (reissue_tag),
     .reissue_take      (reissue_take),
+    .retry_waiting     (retry_waiting),
     .alloc_valid       (alloc_valid),
     .alloc_slot        (alloc_slot),
     .alloc_offset      (alloc_offset),
@@ -312,6 +314,16 @@ module txg_req
     .available         (credit_available),
     .count             (cfg_credits)
   );
+
+  // A retry still on its way to the reissue stage holds new lines too, so
+  // that none slips into a cycle in which that stage is refilling.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      retry_waiting <= 1'b0;
+    end else begin
+      retry_waiting <= ~retry_empty;
+    end
+  end
 
   // status
   always_ff @(posedge core_clk) begin

@@ -39,6 +39,7 @@ module txg_req_gen
   input  logic                   reissue_ready,
   input  logic [9:0]             reissue_tag,
   output logic                   reissue_take,
+  input  logic                   retry_waiting,
 
   // allocation records
   output logic [SLICES-1:0]      alloc_valid,
@@ -89,6 +90,11 @@ module txg_req_gen
 
   // pick stage
   logic [QUEUE_COUNT-1:0] eligible;
+  logic [QUEUE_COUNT-1:0] open;
+  logic [QUEUE_COUNT-1:0] turn;
+  logic [QUEUE_COUNT-1:0] turn_next;
+  logic [QUEUE_COUNT-1:0] request;
+  logic                   issue_start;
   logic [QUEUE_COUNT-1:0] grant;
   logic [5:0]             grant_index;
   logic                   issue_new;
@@ -135,6 +141,44 @@ module txg_req_gen
     end
   end
 
+  // find the packets still open after the line in the generate stage
+  always_comb begin
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      open[q] = select[q] ? ~(head_mark[q] | (head_eop[q] & (head_lines[q] == 7'd1))) : active[q];
+    end
+  end
+
+  // The turn stays with one open packet until it ends, so that its reads
+  // leave close together and the packet completes soon after its head line.
+  // Other queues take only the cycles in which it waits for its next buffer.
+  always_comb begin
+    turn_next = turn & open;
+    if (turn_next == '0) begin
+      for (int q = QUEUE_COUNT - 1; q >= 0; q--) begin
+        if (open[q]) begin
+          turn_next = '0;
+          turn_next[q] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else begin
+      turn <= turn_next;
+    end
+  end
+
+  // serve the turn, then other open packets, then new packets
+  assign request = (turn_next & eligible) != '0 ? turn_next & eligible
+                 : (open & eligible) != '0 ? open & eligible : eligible;
+
+  // The pointer moves only when a packet starts, so that packets start in
+  // queue order however their lines interleave.
+  assign issue_start = issue_new & ((open & eligible) == '0);
+
   // The line in the generate stage is not yet in the queue's state, so that
   // queue is offered again only if its head and ring outlast one more line.
   txg_req_arbiter #(
@@ -142,8 +186,8 @@ module txg_req_gen
   ) u_queue_pick (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (eligible),
-    .advance (issue_new),
+    .request (request),
+    .advance (issue_start),
     .grant   (grant)
   );
 
@@ -158,7 +202,7 @@ module txg_req_gen
 
   // reissues go first and take the last credit
   assign reissue_take = reissue_ready & credit_available;
-  assign issue_new = (eligible != '0) & credit_available & ~reissue_ready;
+  assign issue_new = (eligible != '0) & credit_available & ~reissue_ready & ~retry_waiting;
   assign credit_reserve = reissue_take | issue_new;
 
   always_ff @(posedge clk) begin

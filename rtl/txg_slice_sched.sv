@@ -53,7 +53,6 @@ module txg_slice_sched
   logic [QUEUES-1:0]                     framed;
   logic [QUEUES-1:0]                     legal;
   logic [QUEUES-1:0]                     complete;
-  logic [QUEUES-1:0]                     request;
   logic [QUEUES-1:0]                     above;
   logic [3:0][QUEUES-1:0]                request_class;
   logic [3:0][QUEUES-1:0]                request_first;
@@ -162,8 +161,6 @@ module txg_slice_sched
   end
 
   // pick round robin, complete first
-  assign request = next_valid ? '0 : legal;
-
   always_comb begin
     above = '0;
     for (int queue = 1; queue < QUEUES; queue++) begin
@@ -174,10 +171,10 @@ module txg_slice_sched
   // Find the first request of each class in parallel, then choose the
   // class. Classes in order: complete after the last choice, complete,
   // any after the last choice, any.
-  assign request_class[0] = request & complete & above;
-  assign request_class[1] = request & complete;
-  assign request_class[2] = request & above;
-  assign request_class[3] = request;
+  assign request_class[0] = legal & complete & above;
+  assign request_class[1] = legal & complete;
+  assign request_class[2] = legal & above;
+  assign request_class[3] = legal;
 
   always_comb begin
     request_first = '0;
@@ -203,9 +200,11 @@ module txg_slice_sched
     end
   end
 
-  assign chosen_valid = request != '0;
+  assign chosen_valid = legal != '0;
 
-  // choose one packet ahead
+  // The packet to follow is chosen again every cycle until the framed one
+  // ends, so that a packet that completes in the meantime goes ahead of an
+  // incomplete one chosen earlier. The pointer moves when a packet starts.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cur_valid  <= 1'b0;
@@ -221,16 +220,17 @@ module txg_slice_sched
           cur_valid  <= 1'b1;
           cur_queue  <= next_queue;
           next_valid <= 1'b0;
+          last       <= next_queue;
         end else begin
           cur_valid  <= chosen_valid;
           cur_queue  <= chosen;
+          if (chosen_valid) begin
+            last <= chosen;
+          end
         end
-      end else if (!next_valid && chosen_valid) begin
-        next_valid <= 1'b1;
+      end else begin
+        next_valid <= chosen_valid;
         next_queue <= chosen;
-      end
-      if (chosen_valid) begin
-        last <= chosen;
       end
     end
   end
