@@ -102,6 +102,12 @@ stream                 Each beat continues the open packet or starts the
                        ``tx_tkeep``, ``tx_tlast`` and ``tx_tdest`` exact and
                        zero bytes where ``tx_tkeep`` is low. A beat and
                        ``tx_tvalid`` hold until ``tx_tready`` takes them.
+arbitration            A packet that still misses a line when its first beat
+                       appears starts only while no other slice offers a
+                       complete packet. A slice is taken to offer one when
+                       a single packet of two lines or more waits in it, its
+                       last line arrived at least 30 cycles earlier, and the
+                       slice has ended no packet for 30 cycles.
 reset                  ``desc_ready``, ``d2h_valid`` and ``tx_tvalid`` are
                        low from the first ``core_clk`` edge with the reset
                        asserted to 4 cycles after the release.
@@ -134,15 +140,15 @@ The findings named below are those of *Design review*.
      - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. The run itself passes with idle cycles, which the sign-off goal on ``stream_idle_cycles`` judges (at most 0). All drop and retry counters stay zero.
      - DR-1, DR-5, DR-15
    * - latency
-     - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle.
-     - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet.
+     - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle. Then nine trials in which ``tx_tready`` is low behind a two-line packet of slice C, a packet of the queue under test gets every line but one, and slice B (next after C in the round-robin) offers a two-line packet without its second line. The held line comes after the slice has stopped for the stream, with 8 to 10 lines ahead of it (nine fill a stopped slice), on every local queue and at several ring indexes, once on the packet's last line.
+     - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet. In each trial the packet completed during the stall goes ahead of slice B's, which the arbitration check judges.
      - DR-3
    * - retry
      - Single retries (12%), then a storm (50%, with tags retried up to 24 times running, and backpressure), then about 110 held reads answered with retries in consecutive cycles, then retries with one credit returned about every 25 cycles. Last, a read held on every one of the 1,024 slots, each tag then retried six times over a round trip of 4 to 10 cycles while credits come back at 30% of cycles.
      - Order and data stay exact, every retry is reissued with its own tag and address, and ``RETRIES`` is exact. In the last phase almost every tag waits in the retry queue at once, so a retry waits close to the bound of 1,024 reissues, and any unfair pick inside or between retry groups exceeds it. The longest wait is printed and must be at least 500.
      - DR-13
    * - errors
-     - Bad addresses (unmapped, unaligned, high bits set) and writes to STATUS and ID. Descriptors for queues 16 to 63. Responses for other engines, some on live slots. Stray data for idle queues, then a held sweep (see backpressure) over every queue. A response for another engine in every cycle for 65,540 cycles. With the engine disabled, D + 4 one-line packets for queue 6, then one for queue 7.
+     - Bad addresses (unmapped, unaligned, high bits set) and writes to STATUS and ID. Descriptors for queues 16 to 63. Responses for other engines, some on live slots. Stray data for idle queues, then a held sweep (see backpressure) over every queue, answered in ring order. A response for another engine in every cycle for 65,540 cycles. With the engine disabled, D + 4 one-line packets for queue 6, then one for queue 7.
      - ``apb_pslverr`` with zero read data and no change. ``DROP_QUEUE``, ``DROP_ENGINE`` and ``DROP_STRAY`` exact, and later packets whole. Stray data never makes a slot look written. ``DROP_ENGINE`` stops at 0xFFFF. With the engine disabled, the port takes exactly D + 3 descriptors (D + 1 stored and two in the input stage), after which ``desc_ready`` stays low and queue 7's descriptor waits. ``STATUS.IDLE`` stays set.
      - DR-2
    * - limits
@@ -166,12 +172,12 @@ The findings named below are those of *Design review*.
      - ``STATUS.IDLE`` reads 0 while each of these packets is open with no read outstanding. ``apb_pslverr`` and the old number while enabled or busy. A write while disabled and idle works, and later tags carry the new number. ``DROP_ENGINE`` exact.
      - DR-8
    * - banks
-     - For each slice in turn, its queues busy, with the link answering lines of one bank of that slice back to back and changing bank every 48 cycles.
-     - Nothing lost or reordered.
+     - First, for each slice in turn, a 48-line packet of local queue 0 is read while ``tx_*`` runs, and the 64 lines of local queue 1 arrive one per cycle, its last line first, with their banks in step with the reads. Each slice starts its lines one cycle later than the one before, so that in one of them every line meets a busy bank and waits in the write buffer. The rings of local queues 2 and 3 then get their lines in ring order, one every four cycles. After that, for each slice in turn, its queues busy, with the link answering lines of one bank of that slice back to back and changing bank every 48 cycles.
+     - A slot that a waiting line marks as written too early sends stale data, which the stream check rejects. Nothing lost or reordered.
      - DR-9
    * - backpressure
-     - Ring sweeps first: every queue is given one ring of packets of 1, 2, 3 or 12 lines at random offsets (2 lines after a 1-line packet, and 12 lines after a 4-line packet), with ``tx_tready`` low until all lines are in, then high. A held sweep of 1-line packets, each ended by a zero-length descriptor, follows, in which the link holds every read until all R lines of every queue are requested and then answers them in random order. Then ``tx_tready`` low until every slice holds complete packets, then high. Then 220 packets on all queues, ``tx_tready`` at 50% with stalls of 50 to 400 cycles, and 3% retries.
-     - Packet starts and ends fall on every ring index, with data exact. In the held sweep a slot that looks written before its new line arrives would send stale data, which the stream check rejects. While every slice holds a complete packet of two lines or more, grants rotate over the slices. AXI hold rules, no interleaving, order and data exact.
+     - Ring sweeps first: every queue is given one ring of packets of 1, 2, 3 or 12 lines at random offsets (2 lines after a 1-line packet, and 12 lines after a 4-line packet), with ``tx_tready`` low until all lines are in, then high. A held sweep of 1-line packets, each ended by a zero-length descriptor, follows, in which the link holds every read until all R lines of every queue are requested and then answers them in random order. A second held sweep answers them in ring order, one line of each queue in turn every two cycles, so that every queue gets a line every 32 cycles. Then ``tx_tready`` low until every slice holds complete packets, then high. Then 220 packets on all queues, ``tx_tready`` at 50% with stalls of 50 to 400 cycles, and 3% retries.
+     - Packet starts and ends fall on every ring index, with data exact. In the held sweeps a slot that looks written before its new line arrives would send stale data, which the stream check rejects. In ring order every head waits at its next slot before the line comes, so a slot still valid from the last lap is read early. While every slice holds a complete packet of two lines or more, grants rotate over the slices. AXI hold rules, no interleaving, order and data exact.
      - DR-4
    * - mixed
      - Three rounds of random traffic with random offsets and lengths, unknown queues, empty and over-long packets, retries and storms, injected responses, gaps on the descriptor port, backpressure, and ``CTRL.ENABLE`` cleared for 300 cycles.
@@ -197,4 +203,8 @@ choice among the queues of one slice, which the bench sees only through
 rotation over slices. Rotation is judged only when every slice has held a
 complete packet of two lines or more for 30 cycles. A slice can miss its
 turn with one-line packets, and a complete flag that is late by a cycle or
-two changes a grant only if the decision falls in that cycle.
+two changes a grant only if the decision falls in that cycle. The
+arbitration check judges only slices with a single packet waiting, so a
+wrong flag on a packet that follows another of its own slice passes, and
+so does a slice that picks its next packet before that packet's first line
+has arrived, because the order of the queues of one slice is free.

@@ -404,6 +404,7 @@ module txg_tb;
   int cfg_storm_max   = 0;
   bit cfg_hold        = 0;
   int cfg_hold_release = 0;
+  int cfg_hold_gap    = 1;
   bit cfg_hold_retry  = 0;
   bit cfg_banks       = 0;
   int cfg_bank_slice  = 0;
@@ -435,6 +436,7 @@ module txg_tb;
   int              wheel [WHEEL][$];
   int              ready_list [$];
   int              hold_list [$];
+  longint          hold_last = -1000;
   int              ring_next [NQ];
   int              credit_mirror = 0;
   int              credits_owed  = 0;
@@ -485,6 +487,8 @@ module txg_tb;
   bit     check_rotation   = 0;
   int     last_slice       = -1;
   int     rotations        = 0;
+  longint slice_last_end [4] = '{default: -1000};
+  int     incomplete_starts = 0;
   bit      trace_idle    = 0;
 
   // link model
@@ -706,8 +710,9 @@ module txg_tb;
     if (cfg_banks && cycle % 48 == 0) bank_target = (bank_target + 1) % 4;
 
     if (cfg_hold) begin
-      if (cfg_hold_release > 0 && hold_list.size() > 0) begin
+      if (cfg_hold_release > 0 && hold_list.size() > 0 && cycle - hold_last >= cfg_hold_gap) begin
         cfg_hold_release--;
+        hold_last = cycle;
         if (cfg_hold_retry) link_send_retry(hold_list.pop_front());
         else link_send_data(hold_list.pop_front());
       end
@@ -845,6 +850,39 @@ module txg_tb;
     last_slice = slice;
   endfunction
 
+  // An incomplete packet starts only while no slice offers a complete one.
+  // A slice is taken to offer a complete packet when that packet is the only
+  // one waiting in the slice, has two lines or more, got its last line 30
+  // cycles ago, and the slice has ended no packet for 30 cycles.
+  function automatic void check_complete_first();
+    int starting [$];
+    bit skip [4] = '{default: 1'b0};
+    for (int q = 0; q < NQ; q++) if (beat_matches(q, 0)) starting.push_back(q);
+    foreach (starting[i]) begin
+      expected_packet p = expected[starting[i]][0];
+      if (p.complete_cycle >= 0 && p.complete_cycle <= cycle) return;
+      skip[starting[i] % 4] = 1;
+    end
+    if (starting.size() == 0) return;
+    incomplete_starts++;
+    for (int slice = 0; slice < 4; slice++) begin
+      int waiting = -1;
+      int queues = 0;
+      expected_packet p;
+      if (skip[slice] || slice_last_end[slice] >= cycle - 30) continue;
+      for (int q = slice; q < NQ; q += 4)
+        if (expected[q].size() > 0) begin
+          waiting = q;
+          queues++;
+        end
+      if (queues != 1) continue;
+      p = expected[waiting][0];
+      if (p.lines >= 2 && p.complete_cycle >= 0 && p.complete_cycle < cycle - 30)
+        fail($sformatf("incomplete packet of queue %0d started while queue %0d (slice %0d) has held a complete packet since cycle %0d",
+                       starting[0], waiting, slice, p.complete_cycle));
+    end
+  endfunction
+
   function automatic void sink_reset();
     sink_candidates.delete();
     sink_beat    = 0;
@@ -869,6 +907,7 @@ module txg_tb;
     end
     beats_seen++;
     if (tx_tlast === 1'b1) begin
+      slice_last_end[sink_candidates[0] % 4] = cycle;
       void'(expected[sink_candidates[0]].pop_front());
       expected_count[CNT_PACKETS]++;
       packets_seen++;
@@ -911,6 +950,7 @@ module txg_tb;
           fail("tx beat changed while waiting for tx_tready");
       end
       if (tx_tvalid === 1'b1 && latency_armed && first_valid_cycle < 0) first_valid_cycle = cycle;
+      if (tx_tvalid === 1'b1 && !prev_stalled && !sink_open) check_complete_first();
       taken = tx_tvalid === 1'b1 && tx_tready === 1'b1;
       if (taken) sink_beat_taken();
       prev_stalled = tx_tvalid === 1'b1 && tx_tready !== 1'b1;
@@ -1184,6 +1224,46 @@ module txg_tb;
     return n;
   endfunction
 
+  function automatic int tag_queue(int tag);
+    return 4 * ((tag % 256) / R) + (tag / 256) % 4;
+  endfunction
+
+  // move held reads of a queue to the front, skipping its oldest ones
+  function automatic int hold_to_front(int queue, int skip, int count);
+    int picked [$], others [$];
+    int seen = 0;
+    foreach (hold_list[i]) begin
+      if (tag_queue(hold_list[i]) == queue) begin
+        if (seen >= skip && picked.size() < count) begin
+          picked.push_back(hold_list[i]);
+          seen++;
+          continue;
+        end
+        seen++;
+      end
+      others.push_back(hold_list[i]);
+    end
+    hold_list = {picked, others};
+    return picked.size();
+  endfunction
+
+  // answer held reads of a queue in ring order, one every gap cycles
+  task automatic release_held(int queue, int skip = 0, int count = 1 << 20, int gap = 1);
+    int n = hold_to_front(queue, skip, count);
+    cfg_hold_gap     = gap;
+    cfg_hold_release = n;
+    while (cfg_hold_release > 0) core_cycles(1);
+    cfg_hold_gap = 1;
+  endtask
+
+  task automatic wait_held(int lines, int limit);
+    int n = 0;
+    while (hold_list.size() < lines) begin
+      core_cycles(1);
+      if (++n > limit) fail($sformatf("%0d reads held, expected %0d", hold_list.size(), lines));
+    end
+  endtask
+
   task automatic wait_source_empty(int limit);
     int n = 0;
     while (!source_empty()) begin
@@ -1342,6 +1422,62 @@ module txg_tb;
     wait_drained(2000);
   endtask
 
+  // The stream is held by a packet of slice C. The packet of the queue under
+  // test gets its line at stall_index only after its slice has stopped for
+  // the stream, and a two-line packet of slice B, next after C in the
+  // round-robin, waits for its second line. The complete packet goes first.
+  task automatic complete_first_trial(int queue, int stall_index, int distance, int last_index);
+    int slice   = queue % 4;
+    int blocker = NQ - 4 + (slice + 2) % 4;
+    int waiting = NQ - 4 + (slice + 3) % 4;
+    int start   = (stall_index - distance + R) % R;
+    int here    = ring_next[queue] < 0 ? 0 : ring_next[queue];
+    int filler  = (start - here + R) % R;
+    int lines   = (last_index - start + R) % R + 1;
+    source_packet p;
+    note($sformatf("queue %0d: ring index %0d held with %0d lines ahead of it", queue, stall_index, distance));
+
+    // bring the ring to the packet's start
+    if (filler > 0) begin
+      p = new_packet(queue);
+      add_random_buffer(p, filler, 0, filler * 64, 1'b1);
+      push(p);
+      wait_held(filler, 2000);
+      release_held(queue);
+      wait_drained(2000);
+    end
+
+    // stop the stream behind slice C
+    cfg_ready_pm = 0;
+    p = new_packet(blocker);
+    add_random_buffer(p, 2, 0, 128, 1'b1);
+    push(p);
+    wait_held(2, 2000);
+    release_held(blocker);
+    core_cycles(30);
+
+    // hold one line of the packet and the second line of slice B's
+    p = new_packet(queue);
+    add_random_buffer(p, lines, 0, lines * 64, 1'b1);
+    push(p);
+    p = new_packet(waiting);
+    add_random_buffer(p, 2, 0, 128, 1'b1);
+    push(p);
+    wait_held(lines + 2, 2000);
+    release_held(queue, 0, distance);
+    release_held(queue, 1, lines - distance - 1);
+    release_held(waiting, 0, 1);
+    core_cycles(40);
+    release_held(queue);
+    core_cycles(40);
+
+    // release the stream
+    cfg_ready_pm = 1000;
+    core_cycles(60);
+    release_held(waiting);
+    wait_drained(2000);
+  endtask
+
   task automatic run_latency();
     source_packet p;
     cfg_hold = 1;
@@ -1368,6 +1504,23 @@ module txg_tb;
 
     check_status_idle();
     check_counters("latency");
+
+    note("complete offers first, completed while the slice waits for the stream");
+    begin
+      int starts = incomplete_starts;
+      // Nine lines fill a slice stopped by the stream, so that the held line
+      // arrives while the head waits on it.
+      for (int distance = 8; distance <= 10; distance++) begin
+        complete_first_trial(distance - 8, 4, distance, 24);
+        complete_first_trial(distance - 4, 40, distance, 46);
+      end
+      complete_first_trial(9, 20, 9, 33);
+      complete_first_trial(11, 31, 9, 31);
+      complete_first_trial(14, 60, 9, 6);
+      note($sformatf("%0d incomplete packets started", incomplete_starts - starts));
+    end
+    check_status_idle();
+    check_counters("complete first");
   endtask
 
   // retry
@@ -1507,7 +1660,7 @@ module txg_tb;
 
     note("stray data leaves no line behind");
     for (int q = 0; q < NQ; q++) stray_queue[q] = 0;
-    sweep_held();
+    sweep_held(1'b1);
     check_counters("after stray data");
 
     note("DROP_ENGINE saturates");
@@ -2117,9 +2270,56 @@ module txg_tb;
 
   // banks
 
+  // For each slice in turn, a packet of local queue 0 streams while the lines
+  // of local queue 1 arrive one a cycle, their banks in step with its reads,
+  // so that they wait in the write buffer. Its last line comes first, so the
+  // entries of the buffer take the ring's first slots in both orders. Each
+  // slice starts its lines one cycle later than the one before, so one of
+  // the four meets the banks of the reads. Local queues 2 and 3 then get
+  // their lines in ring order, one every four cycles, and a slot that a
+  // parked line marked as written sends stale data.
+  task automatic park_behind_reads();
+    grow_credit_pool(NQ * R);
+    cfg_hold = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      int streaming = 48;
+      note($sformatf("slice %0d: lines parked behind the reads, %0d cycles late", slice, slice));
+      for (int local_queue = 0; local_queue < 4; local_queue++) begin
+        int lines = local_queue == 0 ? streaming : R;
+        source_packet p = new_packet(4 * local_queue + slice);
+        add_random_buffer(p, lines, 0, lines * 64, 1'b1);
+        push(p);
+      end
+      wait_source_empty(2000);
+      wait_held(streaming + 3 * R, 2000);
+
+      // fill the slice with the first packet, then start the stream
+      cfg_ready_pm = 0;
+      release_held(slice);
+      core_cycles(60);
+      cfg_ready_pm = 1000;
+      core_cycles(20 + slice);
+      void'(hold_to_front(4 + slice, 0, R));
+      hold_list.push_front(hold_list[R - 1]);
+      hold_list.delete(R);
+      cfg_hold_release = R;
+
+      // wait for both packets to leave
+      while (expected[slice].size() > 0 || expected[4 + slice].size() > 0) core_cycles(1);
+
+      // the other rings, slowly and in order
+      release_held(8 + slice, 0, R, 4);
+      release_held(12 + slice, 0, R, 4);
+      wait_drained(4000);
+    end
+    cfg_hold = 0;
+  endtask
+
   task automatic run_banks();
     power_on();
     start_engine(1);
+    park_behind_reads();
+    check_counters("parked lines");
     cfg_banks      = 1;
     cfg_delay_min  = 60;
     cfg_delay_max  = 160;
@@ -2178,9 +2378,12 @@ module txg_tb;
   endtask
 
   // Every line of the sweep is held until all are requested, so a slot that
-  // looks written before its new line arrives sends stale data.
-  task automatic sweep_held();
-    note("every ring index: lines held until the ring is read, packets ended by zero-length descriptors");
+  // looks written before its new line arrives sends stale data. In ring
+  // order, each queue gets a line every 32 cycles, and its head waits at
+  // every slot before the slot's line comes.
+  task automatic sweep_held(bit in_order = 0);
+    string order = in_order ? "in ring order" : "at random";
+    note({"every ring index: lines held until the ring is read, packets ended by zero-length descriptors, answered ", order});
     grow_credit_pool(NQ * R);
     cfg_hold = 1;
     ring_sweep(0, 1, 1'b1);
@@ -2188,17 +2391,29 @@ module txg_tb;
     while (hold_list.size() < NQ * R) core_cycles(1);
     core_cycles(100);
 
-    // answer in random order, so that lines meet busy banks
-    for (int i = hold_list.size() - 1; i > 0; i--) begin
-      int j = urange(RS_LINK, 0, i);
-      int t = hold_list[i];
-      hold_list[i] = hold_list[j];
-      hold_list[j] = t;
+    if (in_order) begin
+      // take one line of every queue in turn, one every two cycles
+      int by_queue [QUEUE_IDS][$];
+      foreach (hold_list[i]) by_queue[tag_queue(hold_list[i])].push_back(hold_list[i]);
+      hold_list.delete();
+      for (int index = 0; index < R; index++)
+        for (int q = 0; q < NQ; q++)
+          if (by_queue[q].size() > index) hold_list.push_back(by_queue[q][index]);
+      cfg_hold_gap = 2;
+    end else begin
+      // answer in random order, so that lines meet busy banks
+      for (int i = hold_list.size() - 1; i > 0; i--) begin
+        int j = urange(RS_LINK, 0, i);
+        int t = hold_list[i];
+        hold_list[i] = hold_list[j];
+        hold_list[j] = t;
+      end
     end
     cfg_hold_release = 1000000;
     wait_drained(20000);
     cfg_hold = 0;
     cfg_hold_release = 0;
+    cfg_hold_gap = 1;
   endtask
 
   task automatic run_backpressure();
@@ -2215,6 +2430,7 @@ module txg_tb;
     sweep_rotation(4, 12);
 
     sweep_held();
+    sweep_held(1'b1);
     cfg_interleave = 1;
 
     note("round-robin over slices holding complete packets");
