@@ -138,6 +138,7 @@ report_step_timing $out_dir global_route
 
 # repair on the global routes
 set hold_margin_ps 10
+set post_route_margin_ps 5
 # The slews of the extracted layout came out up to 40 ps over those of the
 # global routes, so repair keeps a margin. The hold on scan_en is lifted here
 # as at placement, since the enable's tree is routed by now and its slew is
@@ -168,6 +169,65 @@ set summary [open $out_dir/violations.txt w]
 puts $summary "router_violations $violations"
 close $summary
 puts "route: $violations violations left after detailed routing"
+
+# repair once more on the extracted routes
+# The estimate of the global routes misjudged the clock trees and some long
+# nets by up to 90 ps at the top, so the routed level is timed on its own
+# parasitics, repaired, and the nets of every new, resized or moved cell are
+# routed again.
+extract_routed_parasitics $platform_dir/rcx_patterns.rules
+report_step_timing $out_dir extracted
+set units [sta::unit_scale time]
+if {[sta::worst_slack_cmd max] / $units < $post_route_margin_ps || [sta::worst_slack_cmd min] / $units < 0.0} {
+  set start_cells {}
+  foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  # Hold is mended only where it fails. With a margin here, the slice's H2D
+  # input buffers, whose setup and hold windows are narrow, became delay
+  # cells and lost 14 ps of setup.
+  repair_timing -setup -setup_margin $post_route_margin_ps
+  if {[sta::worst_slack_cmd min] < 0.0} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin 0
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] &&
+        [dict get $start_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route: [dict size $touched] nets to route again after the repair"
+  global_route -end_incremental
+  file delete $out_dir/route_drc.rpt
+  detailed_route -output_drc $out_dir/route_drc.rpt -top_routing_layer [lindex $routing_layers 1]
+  set violations 0
+  if {[file exists $out_dir/route_drc.rpt]} {
+    set report [open $out_dir/route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  set summary [open $out_dir/violations.txt w]
+  puts $summary "router_violations $violations"
+  close $summary
+  puts "route: $violations violations left after the repaired nets' routing"
+}
 
 # write the final netlist ahead of the fill, which has no timing view
 write_verilog $final_dir/$level.v

@@ -53,7 +53,9 @@ set macro_connects {{M4 M5} {M5 M6}}
 
 
 # clock tree
-set clock_flavor L
+# SLVT like the slices' and the top's trees, so that a balance struck at SS
+# holds at FF too.
+set clock_flavor SL
 
 # scan
 set scan_max_flops 1100

@@ -148,7 +148,9 @@ set channel_blockages {
 # the same length at SS, and a buffer ends a branch where the edge must be
 # turned back. Each partition's branch ends beside its clock pin, and the early branches
 # and the top's own register tree are padded, so that the registers of the
-# top and of the partitions are clocked together.
+# top and of the partitions are clocked together. Every cell of the trunk,
+# the pads and the trees is SLVT, so that the balance is struck with cells
+# that speed up alike from SS to FF.
 set clock_trunk {
   {west    port    100.0  185.64}
   {channel west    152.08 185.64}
@@ -165,7 +167,7 @@ set trunk_step 100.0
 set trunk_root_buffer BUFx24_ASAP7_75t_SL
 set trunk_inverter INVx13_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_pad_buffer BUFx6f_ASAP7_75t_L
+set trunk_pad_buffer BUFx6f_ASAP7_75t_SL
 set trunk_pin_gap 2.0
 set trunk_tolerance_ps 8
 set trunk_pad_limit 20
