@@ -175,7 +175,13 @@ puts "route: $violations violations left after detailed routing"
 # nets by up to 90 ps at the top, so the routed level is timed on its own
 # parasitics, repaired, and the nets of every new, resized or moved cell are
 # routed again.
+# The extraction is read back by corner, since the timer keeps the global
+# routes' estimate until parasitics are read.
 extract_routed_parasitics $platform_dir/rcx_patterns.rules
+write_spef $out_dir/extracted.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/extracted.spef
+}
 report_step_timing $out_dir extracted
 set units [sta::unit_scale time]
 if {[sta::worst_slack_cmd max] / $units < $post_route_margin_ps || [sta::worst_slack_cmd min] / $units < 0.0} {
@@ -248,5 +254,8 @@ extract_routed_parasitics $platform_dir/rcx_patterns.rules
 # The kit has one set of extraction rules, so the corners' files are alike.
 foreach corner {ss tt ff} {
   write_spef $final_dir/$level.$corner.spef
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $final_dir/$level.$corner.spef
 }
 report_step_timing $out_dir routed
