@@ -33,3 +33,7 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 041,working tree on 9f40734 (LVT buffer trunk),txg_top,global_route,,,,58,,,,trunk branch to slice 1 at 381.8 ps estimated; stream output cells in the middle channel's east mouth
 041,9f40734,txg_top,route,-49.4,-1233.3,0.0,0,0,,,SLVT buffer trunk: branch 333.6 ps; flat insertion 602.0 ps and skew 104.9 ps with SRAMs counted
 041,3314d43,txg_top,route,-16.2,-60.8,0.0,0,0,,,SLVT inverter trunk: branch 304.2 ps; flat insertion 577.1 ps and register skew 66.1 ps at SS
+042,59f771d,txg_slice,route,0.0,0.0,0.0,24,0,9010.4,52.4,RTL of e60be7c; extracted -6.6 ps repaired to +2.3 ps on the detailed routes; 24 single-track gcells over cleared by the router
+042,59f771d,txg_req,route,0.0,0.0,0.0,0,0,2988.8,54.1,RTL of e60be7c; +43.4 ps extracted; width 143.478 um from the new netlist
+042,59f771d,txg_top,route,0.0,0.0,0.0,0,0,,,extracted -62.6 ps repaired to +10.9 ps; 11100 hold cells
+042,a15f9b4,txg_top,route,0.0,0.0,0.0,0,0,,,port reset registers cleared from the synchronized resets; +12.9 ps extracted; flat insertion 566.1 ps and skew 58.1 ps
