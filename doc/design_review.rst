@@ -115,7 +115,8 @@ routed level are covered from the first full layout pass on.
        carries control only. Interleaving the slice's pin bands brought a
        trial global route of the slice from 633 to 201 overflowed tracks
        (runs/002-first-layouts.rst).
-     - global route of the top
+     - global route of the top, no overflow in the channels (runs/013,
+       runs/041, runs/042)
    * - DR-11
      - Counted flops give about 6,000 um2 of cells per slice, 59 to 62%
        utilization in the first outline against 52%, and 59% in ``txg_req``
@@ -124,7 +125,8 @@ routed level are covered from the first full layout pass on.
      - Outlines are derived from the cell and SRAM area, set from the first
        synthesis and fixed at RTL freeze. The slice is now 250.8 x 167.9 um,
        and the request partition is sized from its netlist at 54%.
-     - utilization script on each routed level
+     - utilization script on each routed level: slice 52.4%, request
+       partition 54.1% (runs/042, runs/043)
    * - DR-12
      - Every SRAM input needs 50 ps of hold, and a flop launches in about
        33 ps at FF. Hold repair put 2 to 7 buffers on each of some 9,000
@@ -133,7 +135,8 @@ routed level are covered from the first full layout pass on.
      - Each SRAM is clocked from a tap about 45 ps early, and the HB delay
        cells are allowed.
      - hold-buffer count of each level (658 in the first routed request
-       partition, runs/002-first-layouts.rst)
+       partition, runs/002-first-layouts.rst; 1,944 in a slice, 435 in the
+       request partition and 7,017 at the top at freeze, runs/042)
    * - DR-13
      - With only queues 0 and 4 active, the generator writes address-table
        bank 0 every cycle, and a retry waits without bound.
@@ -179,7 +182,9 @@ routed level are covered from the first full layout pass on.
      - minor
      - The split is 250 ps for the trunk, 310 ps for a partition tree and
        35 ps of margin.
-     - flat timing script
+     - flat timing script: 566.1 ps flat at SS; the trunk takes about
+       301 ps to the slices' pins, over its 250 ps, and the slice tree
+       257 ps (runs/041, runs/042)
    * - R2-1
      - An aligned 2,048-byte buffer fills all 32 slots of a ring at Q = 8. A
        zero-length end-of-packet descriptor after it needed a 33rd slot, and
@@ -205,9 +210,10 @@ routed level are covered from the first full layout pass on.
      - serious
      - The workload must show no idle cycle in its steady-state window before
        the netlist is frozen.
-     - ``+test=workload``, which fails on any idle cycle. It fails now with
-       one idle cycle at Q = 4 (61.41 GB/s) and is listed as a miss in
-       ``tb/pending`` (runs/003-idle-cycles.rst).
+     - ``+test=workload`` and the sign-off goal
+       ``bench_stream_idle_cycles`` (at most 0). The default run has no idle
+       cycle at Q = 4 (61.42 GB/s); 4 of 40 other link seeds still have some
+       (runs/003-idle-cycles.rst).
    * - R2-4
      - Nothing before the freeze showed that 1.0 GHz could be reached within
        the ECO limits (3% of instances, no flop added).
