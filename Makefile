@@ -38,8 +38,7 @@ HOLDS_txg_slice = scan_en=0
 HOLDS_txg_req = scan_en=0
 HOLDS_txg_top = scan_en=0 test_mode=0
 
-# The reset synchronizers and port reset registers of the top are its only
-# flip-flops without scan.
+# The reset synchronizers of the top are its only flip-flops without scan.
 ASYNC_FLOPS_txg_top = yes
 
 include tools/tools.mk

@@ -123,10 +123,10 @@ set macro_connects {{M6 M7 -cut_pitch {0.078 0.078}}}
 set clock_flavor SL
 
 # scan
-# The reset synchronizers and the port reset registers keep their
-# asynchronous flops, and no chain ends on the first stage of a crossing.
+# The reset synchronizers keep their asynchronous flops, and no chain ends on
+# the first stage of a crossing.
 set scan_max_flops 1100
-set scan_exclude {*u_reset.u_*_sync.stages* *u_reset.*_port_rst_n*}
+set scan_exclude {*u_reset.u_*_sync.stages*}
 set scan_no_tail {*_sync.first_stage*}
 set scan_bucket 5.0
 

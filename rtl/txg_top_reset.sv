@@ -56,24 +56,12 @@ module txg_top_reset
   );
 
   // gate the ports one edge behind the synchronizers
-  // A register keeps the raw reset, which clears the synchronizers at once,
-  // off the data paths of the port logic. The synchronized reset clears it,
-  // so that the ports drop at the first edge with the reset asserted even
-  // where a synchronizer held a one before that edge.
-  always_ff @(posedge core_clk or negedge core_sync_rst_n) begin
-    if (!core_sync_rst_n) begin
-      core_port_rst_n <= 1'b0;
-    end else begin
-      core_port_rst_n <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge east_sync_rst_n) begin
-    if (!east_sync_rst_n) begin
-      east_port_rst_n <= 1'b0;
-    end else begin
-      east_port_rst_n <= 1'b1;
-    end
+  // A plain register keeps the raw reset, which clears the synchronizers at
+  // once, off the data paths of the port logic. The ports still drop at the
+  // first edge with the reset asserted.
+  always_ff @(posedge core_clk) begin
+    core_port_rst_n <= core_sync_rst_n;
+    east_port_rst_n <= east_sync_rst_n;
   end
 
   // Keep one pair of flops per branch. They are equal from reset on and must not be merged,

@@ -49,9 +49,9 @@ module txg_tb;
   // ports
 
   logic                  core_clk    = 1'b0;
-  logic                  core_rst_n  = 1'b0;
+  logic                  core_rst_n  = 1'b1;
   logic                  apb_clk     = 1'b0;
-  logic                  apb_rst_n   = 1'b0;
+  logic                  apb_rst_n   = 1'b1;
   logic                  scan_en     = 1'b0;
   logic                  test_mode   = 1'b0;
   logic [ALL_CHAINS-1:0] scan_in     = '0;
@@ -1152,6 +1152,9 @@ module txg_tb;
 
   // both resets from time zero, released after their minimum lengths
   task automatic power_on();
+    // Drive the resets low just after time zero, since the cell models
+    // clear their flops on an edge of the reset, not on its level.
+    #0.1;
     core_rst_n = 1'b0;
     apb_rst_n  = 1'b0;
     fork
