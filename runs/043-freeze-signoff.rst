@@ -57,9 +57,11 @@ txg_req           PASS: setup +77.4 ps at SS, hold
                   90% and 100%, 100% of lines and
                   branches, power 35.8 mW, 0 DRC markers beyond
                   the stock classes, LVS clean.
-txg_slice         passed 23 checks (lock to mutants, ir and slack among them)
-                  and was still in its clock and constraint checks when
-                  this record was written; no verdict yet.
+txg_slice         PASS: setup +10.2 ps at SS, hold
+                  +9.2 ps at FF, IR drop 1.30%, mutants
+                  87% and 95%, 100% of lines and
+                  branches, power 72.0 mW, 0 DRC markers beyond
+                  the stock classes, LVS clean.
 ================  ===========================================================
 
 
