@@ -106,16 +106,24 @@ early: place
 # Full sign-off of every level from a clean checkout, ECO rounds included
 # Partitions come first, because the top's levels check reads their runs.
 # The base is timed at 960 MHz, so the sign-off runs go without
-# CORE_PERIOD_PS; each run has its own folder. Every step runs, and the
-# target fails at the end if any of them failed.
+# CORE_PERIOD_PS; each run has its own folder. The two partitions' runs go
+# side by side and the top's alone, each on SIGNOFF_JOBS cores, which keeps
+# the whole engine's run within the machine's memory. Every step runs, and
+# the target fails at the end if any of them failed.
+SIGNOFF_JOBS = 4
+PARTITION_LEVELS = txg_slice txg_req
+signoff_run = env -u CORE_PERIOD_PS signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) --out build/signoff/$1 \
+	> build/signoff/$1.log 2>&1; status=$$?; tail -n 3 build/signoff/$1.log; exit $$status
+signoff_partitions = pids=""; for level in $(PARTITION_LEVELS); do \
+	  echo "signoff: $${level}$1"; ( $(call signoff_run,$${level}$1) ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done
+
 signoff:
-	@status=0; \
-	$(MAKE) final views LEVEL="txg_slice txg_req" || status=1; \
+	@status=0; mkdir -p build/signoff; \
+	$(MAKE) final views LEVEL="$(PARTITION_LEVELS)" || status=1; \
 	$(MAKE) final LEVEL=txg_top || status=1; \
-	for level in $(LEVELS); do \
-	  echo "signoff: $$level"; \
-	  env -u CORE_PERIOD_PS signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
-	done; \
+	$(call signoff_partitions,); \
+	echo "signoff: txg_top"; ( $(call signoff_run,txg_top) ) || status=1; \
 	$(MAKE) measure LEVEL="$(LEVELS)" || status=1; \
 	$(MAKE) measure-flat || status=1; \
 	for level in $(LEVELS); do \
@@ -123,10 +131,8 @@ signoff:
 	  python3 scripts/xcheck.py $$level || status=1; \
 	done; \
 	$(MAKE) eco LEVEL="$(LEVELS)" || status=1; \
-	for level in $(LEVELS); do \
-	  echo "signoff: $$level ECO"; \
-	  env -u CORE_PERIOD_PS signoff run signoff/$${level}_eco.toml --out build/signoff/$${level}_eco || status=1; \
-	done; \
+	$(call signoff_partitions,_eco); \
+	echo "signoff: txg_top_eco"; ( $(call signoff_run,txg_top_eco) ) || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -17,7 +17,8 @@ build/%/eco/inputs.sha256: build/%/route/inputs.sha256 FORCE
 	@$(call when_changed,$@,$(call eco_inputs,$*),$(call eco_settings,$*),$(call eco_run,$*))
 
 # GDS of the round, with the partitions' own rounds at the top
-eco_macro_lefs = $(foreach macro,$(MACROS_$1),$(PLATFORM_DIR)/lef/$(macro).lef) \
+# The partitions' SRAMs have abstracts only, so their LEFs are listed too.
+eco_macro_lefs = $(foreach macro,$(call final_srams,$1),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	$(foreach block,$(BLACKBOXES_$1),build/$(block)/eco/views/$(block).lef)
 eco_macro_gds = $(foreach block,$(BLACKBOXES_$1),build/$(block)/eco/$(block).gds)
 eco_gds_inputs = $(eco_dir)/$1.def flow/finish.py $(call eco_macro_lefs,$1) $(call eco_macro_gds,$1)
