@@ -65,11 +65,12 @@ build/%/equiv_placed/inputs.sha256: build/%/place/inputs.sha256 FORCE
 # Equivalence of two netlists of one level, register by register
 # The layout keeps every register's name, so the check pairs them one to one
 # and holds no input: the scan chains are compared too. Hardened blocks are
-# compared at their pins.
+# compared at their pins. The check runs in its own folder, so every
+# library is given by its real path, and a missing one by a name that fails.
 netlist_equiv_libs = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
 	$(foreach macro,$(MACROS_$1),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
 	$(foreach block,$(BLACKBOXES_$1),build/$(block)/views/$(block)_ss.lib)
 netlist_equiv_run = rm -rf $4/in && mkdir -p $4/in && cp $2 $4/in/golden.v && cp $3 $4/in/candidate.v && \
 	( cd "$$(realpath $4)" && $(EQUIV) in/golden.v in/candidate.v --top $1 --paired \
-	$(foreach lib,$(call netlist_equiv_libs,$1),--lib $(lib)) $(foreach clock,$(CLOCKS_$1),--clock $(clock)) \
+	$(foreach lib,$(call netlist_equiv_libs,$1),--lib $(or $(realpath $(lib)),missing-library:$(lib))) $(foreach clock,$(CLOCKS_$1),--clock $(clock)) \
 	--threads $(SYNTH_THREADS) --wall 3600 --report report.json --log eqcheck.log 2>&1 | tee equiv.log )
