@@ -137,8 +137,17 @@ estimate_parasitics -global_routing
 report_step_timing $out_dir global_route
 
 # repair on the global routes
+# A level may leave hold to the repair on the extracted routes
+# (global_route_hold 0, with post_route_hold_margin_ps), where the global
+# routes' estimate misjudges its clock tree against its partitions' pins.
 set hold_margin_ps 10
 set post_route_margin_ps 5
+if {![info exists global_route_hold]} {
+  set global_route_hold 1
+}
+if {![info exists post_route_hold_margin_ps]} {
+  set post_route_hold_margin_ps 0.0
+}
 # The slews of the extracted layout came out up to 40 ps over those of the
 # global routes, so repair keeps a margin. The hold on scan_en is lifted here
 # as at placement, since the enable's tree is routed by now and its slew is
@@ -148,9 +157,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin_ps
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+if {$global_route_hold} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $hold_margin_ps
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -184,19 +195,21 @@ foreach corner {ss ff} {
 }
 report_step_timing $out_dir extracted
 set units [sta::unit_scale time]
-if {[sta::worst_slack_cmd max] / $units < $post_route_margin_ps || [sta::worst_slack_cmd min] / $units < 0.0} {
+if {[sta::worst_slack_cmd max] / $units < $post_route_margin_ps ||
+    [sta::worst_slack_cmd min] / $units < $post_route_hold_margin_ps} {
   set start_cells {}
   foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-  # Hold is mended only where it fails. With a margin here, the slice's H2D
-  # input buffers, whose setup and hold windows are narrow, became delay
-  # cells and lost 14 ps of setup.
+  # Hold is mended only where it falls below the level's post-route margin,
+  # 0 ps unless the level defers its hold repair to this step. With a margin
+  # here, the slice's H2D input buffers, whose setup and hold windows are
+  # narrow, became delay cells and lost 14 ps of setup.
   repair_timing -setup -setup_margin $post_route_margin_ps
-  if {[sta::worst_slack_cmd min] < 0.0} {
+  if {[sta::worst_slack_cmd min] / $units < $post_route_hold_margin_ps} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $post_route_hold_margin_ps
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   }
   detailed_placement

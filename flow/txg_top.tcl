@@ -178,3 +178,9 @@ set write_views 0
 
 # routing
 set route_overflow_limit 0
+# The global routes' estimate put the top's register tree about 45 ps later
+# against the partitions' pins than the extraction did, so hold repair on
+# it buffered every slice stream output into the arbiter (8,087 hold cells
+# on c4b7407). Hold is repaired on the extracted routes instead.
+set global_route_hold 0
+set post_route_hold_margin_ps 5.0
