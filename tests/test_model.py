@@ -1,6 +1,7 @@
 """Reference model cases"""
 
 import os
+import re
 import sys
 import unittest
 
@@ -244,6 +245,71 @@ class Link(unittest.TestCase):
         self.assertEqual(e.counters["drop_engine"].value, 1)
         self.assertEqual(e.counters["retries"].value, 1)
         self.assertEqual(e.counters["drop_stray"].value, 1)
+
+
+def build_sizes():
+    """The sizing localparams of the RTL package, evaluated in order"""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "txg_pkg.sv")
+    values = {}
+    with open(path) as package:
+        for line in package:
+            match = re.match(r"\s*localparam\s+int\s+(\w+)\s*=\s*([^;]+);", line)
+            if match:
+                expression = match.group(2).replace("/", "//")
+                values[match.group(1)] = eval(expression, {}, dict(values))
+    return values
+
+
+class BuildSize(unittest.TestCase):
+    # The cases above run at the model's default of eight queues a slice;
+    # these run at the value that the RTL is built with.
+    def setUp(self):
+        self.rtl = build_sizes()
+        self.sizes = m.Sizes(self.rtl["QUEUES_PER_SLICE"])
+
+    def test_sizes_match_rtl(self):
+        self.assertEqual(self.rtl["SLICES"], m.SLICES)
+        self.assertEqual((self.sizes.queues, self.sizes.ring, self.sizes.depth,
+                          self.sizes.max_descriptors),
+                         (self.rtl["QUEUES"], self.rtl["RING"], self.rtl["FIFO_DEPTH"],
+                          self.rtl["MAX_DESCRIPTORS"]))
+        e = engine(sizes=self.sizes)
+        self.assertEqual(e.read(m.ID), (self.rtl["QUEUES_PER_SLICE"] | self.rtl["RING"] << 8
+                                        | self.rtl["FIFO_DEPTH"] << 16, False))
+
+    def test_ring_limits_packet(self):
+        ring = self.sizes.ring
+        e = engine(sizes=self.sizes)
+        self.assertEqual(e.descriptor(D(0x10000, 64 * ring, 1)), "packet")
+        self.assertEqual(len(e.packets[0].reads), ring)
+        self.assertEqual(e.descriptor(D(0x10000, 64 * ring + 1, 1)), "drop_long")
+
+    def test_descriptor_limit(self):
+        most = self.sizes.max_descriptors
+        e = engine(sizes=self.sizes)
+        fit = [D(0x1000 + 0x100 * i, 64, 2, i == most - 1) for i in range(most)]
+        self.assertEqual(e.descriptors(fit)[-1], "packet")
+        over = [D(0x8000 + 0x100 * i, 64, 2, i == most) for i in range(most + 1)]
+        self.assertEqual(e.descriptors(over)[-1], "drop_long")
+
+    def test_queue_range(self):
+        queues = self.sizes.queues
+        e = engine(sizes=self.sizes)
+        self.assertEqual(e.descriptor(D(0x1000, 64, queues - 1)), "packet")
+        self.assertEqual(e.descriptor(D(0x1000, 64, queues)), "drop_queue")
+
+    def test_tags_wrap_a_ring(self):
+        # each slot of a queue's ring is used once before the first again
+        ring = self.sizes.ring
+        e = engine(sizes=self.sizes)
+        queue = self.sizes.queues - 1
+        e.descriptor(D(0x10000, 64 * ring, queue))
+        e.descriptor(D(0x20000, 64, queue))
+        tags = e.packets[0].tags
+        self.assertEqual(len(set(tags)), ring)
+        self.assertEqual(e.packets[1].tags, [tags[0]])
+        self.assertTrue(all(tag & 0xFF < 256 for tag in tags))
+        self.assertEqual({tag >> 8 & 3 for tag in tags}, {queue % m.SLICES})
 
 
 class Counterexamples(unittest.TestCase):
