@@ -103,3 +103,16 @@ flat_run = CORNER=$2 MODE=$1 LIFT_PORTS="$(FLAT_LIFT_$1)" TOP=txg_top SDC=constr
 
 measure-flat: $(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/route/inputs.sha256)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)) &&)) true
+
+# Pictures of the routed levels for the documents
+# doc/layout.png is the top; each partition has doc/layout_LEVEL.png. The
+# pictures are generated: rerun this target after a new layout.
+doc_picture = $(if $(filter txg_top,$1),doc/layout.png,doc/layout_$1.png)
+doc_picture_run = LAYOUT_DEF=$(CURDIR)/build/$1/final/$1.def PICTURE=$(CURDIR)/$(call doc_picture,$1) \
+	PICTURE_SIZE=$(if $(filter txg_top,$1),1000,800) QT_QPA_PLATFORM=offscreen \
+	BLOCK_LEFS="$(foreach block,$(BLACKBOXES_$1),$(CURDIR)/build/$(block)/views/$(block).lef)" \
+	openroad -no_splash -exit scripts/picture.tcl
+
+.PHONY: doc-pictures
+doc-pictures: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/final/inputs.sha256)
+	$(foreach level,$(LAYOUT_LEVEL),$(call doc_picture_run,$(level)) &&) true
