@@ -33,12 +33,12 @@ Results of the last run:
 run                      states       time       result
 =======================  ===========  =========  ===========================
 link                     167,730      4 s        no error
-pipeline                 983,431      139 s      no error
-pipeline, 4 banks        738,967      107 s      no error
-each fault switch        up to 274k   up to 5 s  expected counterexample
+pipeline                 896,028      177 s      no error
+pipeline, 4 banks        669,150      140 s      no error
+each fault switch        up to 126k   up to 3 s  expected counterexample
 =======================  ===========  =========  ===========================
 
-The whole script takes about 4.5 minutes on four threads.
+The whole script takes about 6 minutes on four threads.
 
 Link protocol model
 -------------------
@@ -156,15 +156,17 @@ Cycle behaviour modelled:
 5. The H2D line on the pins enters the input register.
 6. The head loop of the packet being framed advances when the registered
    stall is clear and the head slot is valid. It clears the valid bit, loads
-   the read request and moves the head. At a slot with end of packet the
-   chosen packet becomes the one being framed.
-7. The scheduler, when no packet is chosen to follow, picks round-robin a
-   queue with a complete packet, else one whose head line is valid and whose
-   end-of-packet slot is allocated. For the queue being framed it looks at the
-   packet after the current one. The RTL now chooses the packet to follow
-   again every cycle until the framed one ends (runs/003); the model keeps
-   the earlier rule, which fixes the choice at the first chance, and has not
-   been rerun on the new one.
+   the read request and moves the head. The packet ends when the loop takes
+   its slot with end of packet.
+7. The scheduler offers, round-robin, a queue with a complete packet, else
+   one whose head line is valid and whose end-of-packet slot is allocated.
+   For the queue being framed it offers the packet after the current one,
+   and only from the current packet's second cycle. While the framed packet
+   goes on, the offer is registered as the packet to follow in every cycle,
+   so a packet that completes meanwhile replaces an incomplete one chosen
+   earlier. When the framed packet ends, or none is framed, the packet to
+   follow starts, and without one the offer of the same cycle starts. The
+   round-robin pointer moves past the queue of the packet that starts.
 8. An allocation record writes the slot's metadata, or a mark record sets end
    of packet on the last slot allocated to its queue.
 9. The yield for the next cycle and the stall are computed and registered.
@@ -193,6 +195,10 @@ mark for a slot already read                   a mark record that does not name
 complete offer waits for a line                a packet offered as complete whose
                                                head loop later finds a line
                                                missing
+complete packet waits behind an incomplete     while a packet is framed, the
+choice                                         packet chosen to follow is
+                                               incomplete although an offer in
+                                               the same cycle is complete
 valid only for a written slot (invariant)      a valid bit without a line
 every line leaves (liveness)                   every line can still be read from
                                                every reachable state
@@ -231,6 +237,17 @@ Decisions taken in writing it:
   inside it. The end-of-packet bit of a slot behind the head stays set until
   the slot is released, two cycles after the loop takes it, and would
   otherwise be taken for the next packet's.
+- The scheduler sees a packet complete, and the slot after the framed packet
+  valid, in the cycle after the line's write. The RTL takes both from
+  registers and sees them one or two cycles later, never earlier. Note
+  that the property on the choice is checked against what the model sees, so
+  in the RTL a packet that completes in the last two cycles before the
+  framed one ends can still wait behind an incomplete choice.
+- The allocation records stay free. The request generator keeps its turn on
+  one open packet and lets other queues take only the cycles in which that
+  packet waits for its next buffer or a ring slot. Those waits depend on the
+  descriptor store and the link, which are not modelled, so every order of
+  records between the queues remains possible.
 
 Counterexamples
 ---------------
@@ -286,6 +303,14 @@ reported and the test that now covers the case.
      - ``test_open_packet_never_starts``; bench: a queue whose next packet's
        first lines arrive while its own packet is being sent and before the
        next end-of-packet descriptor
+   * - ``CHOOSE_EVERY_CYCLE`` (pipeline)
+     - scheduler keeps the first packet chosen to follow
+     - Queue 1 frames its packet of lines 1 and 2. Queue 0's first packet has
+       line 0 in and its end marked, so it is chosen to follow while its
+       line 1 is still on the link. Queue 1's next packet (lines 3 and 4)
+       then completes, and the choice of queue 0 stands.
+     - no directed test. The workload run counts the idle cycles that the
+       kept choice caused (runs/003) but does not check the choice itself.
 
 The line FIFO stall with plus one instead of plus two overflowed the FIFO in
 the same way. It is not a switch; the bench case is a long stretch of

@@ -15,6 +15,7 @@ const
   -- fault switches, all true for the planned pipeline
   PREDICT_YIELD: true;
   LOOK_PAST: true;
+  CHOOSE_EVERY_CYCLE: true;
 
 type
   queue_t: 0..QUEUES-1;
@@ -59,6 +60,7 @@ var
   following: queue_or_none_t;
   round_robin: queue_t;
   complete_seen: boolean;
+  past_fresh: boolean;
 
   -- request partition
   next_line: array[queue_t] of line_t;
@@ -126,6 +128,11 @@ var
   all_valid: boolean;
   s: slot_t;
 begin
+  -- Offer the framed queue only from the second cycle of its packet,
+  -- because the RTL registers its look past that packet.
+  if q = current & LOOK_PAST & !past_fresh then
+    return 0;
+  end;
   start := offer_start(q);
   if start >= held[q] then
     return 0;
@@ -213,6 +220,9 @@ ruleset allocate: queue_or_none_t; arrive: slot_or_none_t; ready: boolean do
   ==>
   var
     pick: queue_or_none_t;
+    level: array[queue_t] of 0..2;
+    best: 0..2;
+    ended: boolean;
     commit: boolean;
     commit_slot: slot_t;
     candidate: slot_or_none_t;
@@ -229,10 +239,13 @@ ruleset allocate: queue_or_none_t; arrive: slot_or_none_t; ready: boolean do
   begin
     -- sample the registers that feed the scheduler, the loop and the stall
     was_current := current;
-    if following = QUEUES then
-      pick := schedule();
-    else
-      pick := QUEUES;
+    pick := schedule();
+    best := 0;
+    for i: queue_t do
+      level[i] := offer_level(i);
+      if level[i] > best then
+        best := level[i];
+      end;
     end;
     commit := false;
     undefine commit_slot;
@@ -358,6 +371,7 @@ ruleset allocate: queue_or_none_t; arrive: slot_or_none_t; ready: boolean do
     end;
 
     -- advance the head loop
+    ended := false;
     if commit then
       q := was_current;
       if framing = QUEUES then
@@ -375,17 +389,31 @@ ruleset allocate: queue_or_none_t; arrive: slot_or_none_t; ready: boolean do
       held[q] := held[q] - 1;
       if meta_eop[commit_slot] then
         framing := QUEUES;
-        current := following;
-        following := QUEUES;
         complete_seen := false;
+        ended := true;
       end;
-    elsif current = QUEUES & following != QUEUES then
-      current := following;
-      following := QUEUES;
     end;
-    if pick != QUEUES then
+
+    -- start the next packet, or choose again the one to follow
+    past_fresh := current != QUEUES & !ended;
+    if current = QUEUES | ended then
+      if following = QUEUES then
+        current := pick;
+      else
+        current := following;
+      end;
+      following := QUEUES;
+      if current != QUEUES then
+        round_robin := (current + 1) % QUEUES;
+      end;
+    elsif CHOOSE_EVERY_CYCLE | following = QUEUES then
       following := pick;
-      round_robin := (pick + 1) % QUEUES;
+    end;
+
+    -- check the choice against this cycle's offers
+    if was_current != QUEUES & !ended & following != QUEUES
+       & level[following] < best then
+      error "complete packet waits behind an incomplete choice";
     end;
 
     -- take an allocation record
@@ -470,6 +498,7 @@ begin
   following := QUEUES;
   round_robin := 0;
   complete_seen := false;
+  past_fresh := false;
   framing := QUEUES;
 end;
 

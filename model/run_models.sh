@@ -74,6 +74,8 @@ check pipeline_late_yield "$pipeline" "line lost or out of queue order" \
     -e 's/^  PREDICT_YIELD: true;/  PREDICT_YIELD: false;/'
 check pipeline_head_lookup "$pipeline" "packet started before its end was allocated" \
     -e 's/^  LOOK_PAST: true;/  LOOK_PAST: false;/'
+check pipeline_kept_choice "$pipeline" "complete packet waits behind an incomplete choice" \
+    -e 's/^  CHOOSE_EVERY_CYCLE: true;/  CHOOSE_EVERY_CYCLE: false;/'
 
 echo "models: $passed passed, $failed failed"
 [ $failed -eq 0 ]
