@@ -135,8 +135,9 @@ routed level are covered from the first full layout pass on.
      - Each SRAM is clocked from a tap about 45 ps early, and the HB delay
        cells are allowed.
      - hold-buffer count of each level (658 in the first routed request
-       partition, runs/002-first-layouts.rst; 1,944 in a slice, 435 in the
-       request partition and 7,017 at the top at freeze, runs/042)
+       partition, runs/002-first-layouts.rst; 1,944 in a slice and 435 in
+       the request partition, runs/042; 4,930 at the top once its hold is
+       repaired on the extracted routes, runs/044)
    * - DR-13
      - With only queues 0 and 4 active, the generator writes address-table
        bank 0 every cycle, and a retry waits without bound.

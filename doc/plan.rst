@@ -292,6 +292,11 @@ which is the slice's critical one, gains it. The HB delay cells (``HB1xp67`` to
 repair that remains, because they give more delay per site than buffers at the
 crowded pin edges. Hold buffers are counted for each level.
 
+At the top, hold is repaired once the routes are extracted, not on the global
+routes. The global routes' estimate puts the top's register tree about 45 ps
+late against the partitions' clock pins, and a repair on it delays every
+stream output of the east slices for nothing (runs/044).
+
 Head-line latency. A returned head line must reach the stream within 12
 cycles when nothing else is in the way. The stages count from the cycle in
 which the line is on ``h2d_*``.
