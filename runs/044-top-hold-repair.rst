@@ -74,6 +74,7 @@ netlist and extracted parasitics):
   flat timing: func/FF hold_wns_ps 8.9 against 0: PASS
   flat timing: func/FF skew_ps 30.8 against 100: PASS
   flat timing: shift/SS hold_wns_ps 23.2 against 0: PASS
+  flat timing: shift/FF hold_wns_ps 8.9 against 0: PASS
 
 On the layout of runs/042 the same runs read setup +17.3 ps, hold +17.0 ps,
 insertion 572.1 ps and skew 57.2 ps at SS, and hold +5.8 ps at FF. The SLVT
@@ -94,8 +95,8 @@ the top could not find the partitions' views, which were named relative to
 the checkout while the check runs in its own folder. It gets real paths now
 and proves the top's ECO netlist equivalent.
 
-What was not run
-----------------
+What was not checked
+--------------------
 
-The shift-mode FF flat run of the kept layout was still going when this
-record was written; the other three mode and corner runs are above.
+The per-group clock arrivals and the trace of the hold chains were read with
+scratch scripts, which are not part of the flow.

@@ -17,6 +17,24 @@ txg_req,setup_slack_ns,0.077362
 txg_req,synth_cells,15412
 txg_req,timed_endpoints,18600
 txg_req,wire_length_um,139127
+txg_req_eco,bench_latency_24_lines_cycles,11
+txg_req_eco,bench_latency_24_lines_offset_cycles,12
+txg_req_eco,bench_latency_one_line_cycles,11
+txg_req_eco,bench_latency_short_cycles,11
+txg_req_eco,bench_stream_gbps,64
+txg_req_eco,bench_stream_idle_cycles,0
+txg_req_eco,cell_area_um2,2988.8
+txg_req_eco,core_area_um2,13430.9
+txg_req_eco,die_area_um2,13946.1
+txg_req_eco,excepted_endpoints,0
+txg_req_eco,exceptions,2
+txg_req_eco,hold_slack_ns,0.009392
+txg_req_eco,period_ns,1
+txg_req_eco,power_mw,36.5231
+txg_req_eco,setup_slack_ns,0.066945
+txg_req_eco,synth_cells,15412
+txg_req_eco,timed_endpoints,18600
+txg_req_eco,wire_length_um,139127
 txg_slice,bench_latency_24_lines_cycles,11
 txg_slice,bench_latency_24_lines_offset_cycles,12
 txg_slice,bench_latency_one_line_cycles,11
