@@ -208,3 +208,35 @@ arbitration check judges only slices with a single packet waiting, so a
 wrong flag on a packet that follows another of its own slice passes, and
 so does a slice that picks its next packet before that packet's first line
 has arrived, because the order of the queues of one slice is free.
+
+Surviving mutants
+-----------------
+
+The sign-off runs of the frozen RTL (runs/045) left these mutants alive.
+None of them has a stronger test yet. Most sit in the choice of a slice's
+next packet and in the retry grouping, which the gaps above describe.
+
+==========  =====================================================================
+level       survivor
+==========  =====================================================================
+txg_slice   ``txg_slice_sched.sv:153``, ``past_complete`` stuck at 1 in the
+            complete flag of the framed queue
+txg_slice   ``txg_slice_framer.sv:380``, bit 3 of ``packets_ahead`` stuck at 0
+txg_slice   ``txg_slice_sched.sv:128``, bit 339 of ``after_found`` inverted
+txg_slice   ``txg_slice_sched.sv:130``, bit 162 of ``after_valid`` inverted
+txg_slice   ``txg_slice_framer.sv:257``, ``!beat_valid`` stuck at 0 in the pack
+            enable (control)
+txg_req     ``txg_req_gen.sv:180``, bit 9 of ``open & eligible`` stuck at 1
+txg_req     bit 4 of a write address of the retry queue inverted
+txg_req     ``txg_req_retry.sv:133``, bit 3 of ``gather_start`` stuck at 0
+txg_top     ``txg_slice_sched.sv:128`` in slice 3, bit 120 of ``after_found``
+            stuck at 1
+txg_top     ``txg_req_arbiter.sv:31``, bit 1 of ``masked`` stuck at 1
+txg_top     ``txg_top_slice_buffer.sv:69``, slice 0's ``tx_complete`` inverted
+txg_top     ``txg_req_gen.sv:398``, bit 10 of ``active`` stuck at 0 in
+            ``ring_quiet`` (control)
+txg_top     ``txg_slice_slots.sv:254``, ``advance && next_valid`` stuck at 1 in
+            ``next_read_any`` (control)
+txg_top     ``txg_req_gen.sv:298``, ``line_valid`` stuck at 1 in the slot
+            allocation (control)
+==========  =====================================================================

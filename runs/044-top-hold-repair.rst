@@ -14,16 +14,16 @@ The hold cells were traced back through their chains to the first cell that
 is not a hold cell. 6,549 of them hang on outputs of the east slices
 (``u_slice1`` and ``u_slice3``), and 21 and 37 on the west slices:
 
-==============================  ============
-source pin to load              hold chains
-==============================  ============
-u_slice1 tx_tdata to arbiter    512
-u_slice3 tx_tdata to arbiter    511
-u_slice3 thru_out_fwd to arbiter 102
-u_slice1 tx_tkeep to arbiter    64
-u_slice3 tx_tkeep to arbiter    64
-u_slice1 thru_out_fwd to arbiter 52
-==============================  ============
+=================================  ============
+source pin to load                 hold chains
+=================================  ============
+u_slice1 tx_tdata to arbiter       512
+u_slice3 tx_tdata to arbiter       511
+u_slice3 thru_out_fwd to arbiter   102
+u_slice1 tx_tkeep to arbiter       64
+u_slice3 tx_tkeep to arbiter       64
+u_slice1 thru_out_fwd to arbiter   52
+=================================  ============
 
 These outputs come from registers in the slice's framer, and flat timing of
 the finished layout puts the east slices' registers about 8 ps after the
