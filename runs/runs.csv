@@ -37,3 +37,8 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 042,59f771d,txg_req,route,0.0,0.0,0.0,0,0,2988.8,54.1,RTL of e60be7c; +43.4 ps extracted; width 143.478 um from the new netlist
 042,59f771d,txg_top,route,0.0,0.0,0.0,0,0,,,extracted -62.6 ps repaired to +10.9 ps; 11100 hold cells
 042,a15f9b4,txg_top,route,0.0,0.0,0.0,0,0,,,port reset registers cleared from the synchronized resets; +12.9 ps extracted; flat insertion 566.1 ps and skew 58.1 ps
+044,5049732,txg_slice,route,0.0,0.0,0.0,24,0,9010.4,52.4,rebuilt from an empty build folder; the same layout as 042 bit for bit
+044,5049732,txg_req,route,0.0,0.0,0.0,0,0,2988.8,54.1,rebuilt from an empty build folder; the same layout as 042 bit for bit
+044,5049732,txg_top,route,0.0,0.0,0.0,0,0,,,RTL of c4b7407 rebuilt; 11235 hold cells; flat insertion 572.1 ps and skew 57.2 ps
+044,ed1dd63,txg_top,route,0.0,0.0,0.0,0,0,,,hold repaired on the extracted routes only; 4930 hold cells; flat insertion 571.9 ps and skew 57.3 ps
+044,ed1dd63 with no repair after the tree,txg_top,route,0.0,0.0,0.0,0,0,,,trial: shift-mode session took 2763 hold cells instead; 4692 in all; not kept
