@@ -17,7 +17,7 @@ txg_slice         PASS        +10.2 ps    +9.2 ps   1.30%    87%, 95%
 txg_req           PASS        +77.4 ps    +9.4 ps   1.03%    90%, 100%
 txg_top           none        +54.3 ps    +8.5 ps   2.82%    27/30, 17/20
 txg_req_eco       OPEN        +66.9 ps    +9.4 ps   1.03%    90%, 100%
-txg_slice_eco     not ended
+txg_slice_eco     none
 txg_top_eco       not run
 ================  ==========  ==========  ========  =======  ===========
 
@@ -95,7 +95,9 @@ What was not run
 The top's DRC, levels and goals checks did not end (see above). The top's
 ECO run was not started, because the top's base run held the memory and
 its levels check would need the slice's ECO run to pass first. The slice's
-ECO run was first stopped by a memory watch after 30 minutes, while the
-top's run peaked, and started again; the second run passed every check it reported (frozen, lvs, crossings,
-grid, placement, equiv, macros, rtl, parasitics, electrical, slack, corners,
-coverage, bench) and was still in its DRC when this record was written.
+ECO run was stopped twice by a memory watch that guarded the top's run,
+after 30 minutes while the top's run peaked, and after 87 minutes while a
+CI check ran beside both. The second run had passed every check it
+reported (frozen, lvs, crossings, grid, placement, equiv, macros, rtl,
+parasitics, electrical, slack, corners, coverage and bench) and was in its
+DRC, so it has no verdict.
