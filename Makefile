@@ -124,6 +124,7 @@ signoff:
 	$(MAKE) final LEVEL=txg_top || status=1; \
 	$(call signoff_partitions,); \
 	echo "signoff: txg_top"; ( $(call signoff_run,txg_top) ) || status=1; \
+	$(MAKE) measure-ir || status=1; \
 	$(MAKE) measure LEVEL="$(LEVELS)" || status=1; \
 	$(MAKE) measure-flat || status=1; \
 	for level in $(LEVELS); do \
@@ -133,6 +134,7 @@ signoff:
 	$(MAKE) eco LEVEL="$(LEVELS)" || status=1; \
 	$(call signoff_partitions,_eco); \
 	echo "signoff: txg_top_eco"; ( $(call signoff_run,txg_top_eco) ) || status=1; \
+	$(MAKE) measure-ir-eco || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -104,6 +104,26 @@ flat_run = CORNER=$2 MODE=$1 LIFT_PORTS="$(FLAT_LIFT_$1)" TOP=txg_top SDC=constr
 measure-flat: $(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/route/inputs.sha256)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)) &&)) true
 
+# Static IR drop of the top's grid, the top's 1.5% share of the 3% per rail
+# Each partition draws its own run's power evenly over its M6 straps, fed by
+# the top's V6 arrays from the M7 straps. The top's own cells are read from
+# the voltage maps of the top's sign-off run, so that run must come first.
+IR_SUPPLY_VOLTS = 0.7
+IR_TOP_SHARE_PCT = 1.5
+ir_split = python3 scripts/measure_ir_split.py $1 \
+	$(foreach block,$(BLACKBOXES_txg_top),--lef $(call ir_block_dir,$(block),$2)/$(block).lef --partition $(block)=build/signoff/$(block)$2/report.json) \
+	--voltage build/signoff/txg_top$2/ir/VDD.voltage.csv --voltage build/signoff/txg_top$2/ir/VSS.voltage.csv \
+	--rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	--volts $(IR_SUPPLY_VOLTS) --limit $(IR_TOP_SHARE_PCT)
+ir_block_dir = build/$1/$(if $2,eco/views,views)
+
+.PHONY: measure-ir measure-ir-eco
+measure-ir:
+	$(call ir_split,build/txg_top/final/txg_top.def,)
+
+measure-ir-eco:
+	$(call ir_split,build/txg_top/eco/txg_top.def,_eco)
+
 # Pictures of the routed levels for the documents
 # doc/layout.png is the top; each partition has doc/layout_LEVEL.png. The
 # pictures are generated: rerun this target after a new layout.

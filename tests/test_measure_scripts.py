@@ -104,3 +104,35 @@ class FlatTiming(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class IrSplit(unittest.TestCase):
+    def measure(self, layout, voltage_map="ir_map"):
+        return run_script("measure_ir_split.py", CASE / f"{layout}.def", "--lef", CASE / "ir_block.lef",
+                          "--partition", f"strap_block={CASE / 'ir_block_report.json'}",
+                          "--voltage", CASE / voltage_map / "VDD.voltage.csv",
+                          "--voltage", CASE / voltage_map / "VSS.voltage.csv",
+                          "--rc", PLATFORM / "setRC.tcl", "--tech-lef", PLATFORM / "lef" / "asap7_tech_1x_201209.lef",
+                          "--volts", 0.7, "--limit", 1.5)
+
+    def test_passes_with_vias_along_the_strap(self):
+        run = self.measure("ir_fed")
+        self.assertEqual(run.returncode, 0, run.stderr)
+        self.assertIn("pass u_block VDD: 7.1 mA over 1 strap and 10 via arrays", run.stdout)
+        self.assertIn("ir split: PASS", run.stdout)
+
+    def test_fails_on_a_strap_fed_at_one_end(self):
+        run = self.measure("ir_sparse")
+        self.assertEqual(run.returncode, 1, run.stderr)
+        self.assertIn("fail u_block VDD", run.stdout)
+        self.assertIn("ir split: FAIL", run.stdout)
+
+    def test_fails_on_a_hot_top_cell(self):
+        run = self.measure("ir_fed", "ir_hot")
+        self.assertEqual(run.returncode, 1, run.stderr)
+        self.assertIn("fail top cells VDD: 15.000 mV", run.stdout)
+
+    def test_strap_without_vias_is_an_error(self):
+        run = self.measure("ir_unfed")
+        self.assertEqual(run.returncode, 2)
+        self.assertIn("ERROR", run.stdout)
