@@ -1396,10 +1396,10 @@ module txg_tb;
     $display("FIGURE stream_gbps %0.2f", gbps);
     $display("FIGURE stream_idle_cycles %0d", window_idle);
     note($sformatf("%0d bytes in %0.1f ns, %0d packets", window_bytes, window_t1 - window_t0, packets_seen));
-    // Idle cycles in the window are judged by the sign-off goal on
-    // stream_idle_cycles (at most 0), so that the runs that reuse this one
-    // (gate simulation, mutants, coverage, power) still get its activity.
-    if (window_idle > 0) note($sformatf("%0d idle cycles in the steady-state window", window_idle));
+    // Under this load the engine sustains one beat a cycle, so an idle cycle
+    // in the window fails the run. The figures above are printed first, for
+    // the sign-off goal on stream_idle_cycles.
+    if (window_idle > 0) fail($sformatf("%0d idle cycles in the steady-state window", window_idle));
 
     check_status_idle();
     check_counters("workload");
@@ -1481,6 +1481,59 @@ module txg_tb;
     wait_drained(2000);
   endtask
 
+  // The stream is held by a packet of slice C. A packet with its third line
+  // held waits in the stream buffer of the slice under test, behind a
+  // one-line packet of its own queue, while its second beat is offered. The
+  // one-line packet goes first and a 48-line packet of slice C next, during
+  // which slice B completes a two-line packet. Slice B's packet must go
+  // ahead of the incomplete one, although the slice under test comes first
+  // in the round-robin after C.
+  task automatic complete_behind_short_trial(int slice);
+    int other   = (slice + 2) % 4;
+    int queue   = slice;
+    int blocker = 8 + other;
+    int longer  = 12 + other;
+    int waiting = 4 + (slice + 1) % 4;
+    source_packet p;
+    note($sformatf("slice %0d: incomplete packet behind a one-line packet of its queue", slice));
+
+    // stop the stream behind slice C
+    cfg_ready_pm = 0;
+    p = new_packet(blocker);
+    add_random_buffer(p, 4, 0, 256, 1'b1);
+    push(p);
+    wait_held(4, 2000);
+    release_held(blocker);
+    core_cycles(30);
+
+    // queue the packets and send their lines, except slice B's and the third
+    p = new_packet(queue);
+    add_random_buffer(p, 1, 0, 64, 1'b1);
+    push(p);
+    p = new_packet(queue);
+    add_random_buffer(p, 3, 0, 192, 1'b1);
+    push(p);
+    p = new_packet(longer);
+    add_random_buffer(p, 48, 0, 48 * 64, 1'b1);
+    push(p);
+    p = new_packet(waiting);
+    add_random_buffer(p, 2, 0, 128, 1'b1);
+    push(p);
+    wait_held(54, 2000);
+    release_held(queue, 0, 3);
+    release_held(longer);
+    core_cycles(60);
+
+    // complete slice B's packet once the one-line packet has left
+    cfg_ready_pm = 1000;
+    while (expected[queue].size() > 1) core_cycles(1);
+    release_held(waiting);
+    while (expected[longer].size() > 0) core_cycles(1);
+    core_cycles(40);
+    release_held(queue);
+    wait_drained(2000);
+  endtask
+
   task automatic run_latency();
     source_packet p;
     cfg_hold = 1;
@@ -1520,6 +1573,7 @@ module txg_tb;
       complete_first_trial(9, 20, 9, 33);
       complete_first_trial(11, 31, 9, 31);
       complete_first_trial(14, 60, 9, 6);
+      for (int slice = 0; slice < 4; slice++) complete_behind_short_trial(slice);
       note($sformatf("%0d incomplete packets started", incomplete_starts - starts));
     end
     check_status_idle();
@@ -2318,11 +2372,63 @@ module txg_tb;
     cfg_hold = 0;
   endtask
 
+  // Local queues 0 and 1 of a slice stream one-line packets, which the
+  // framer reads in turn, one a cycle, while the lines of one bank of local
+  // queues 2 and 3 arrive back to back. Each read of that bank parks a line
+  // until the write buffer holds three lines of the bank. From then on the
+  // framer must give way whenever its next read needs the bank, also right
+  // after a one-line packet whose follower is not chosen yet, or the next
+  // line is lost and its packet never completes.
+  task automatic one_bank_against_short_packets();
+    grow_credit_pool(NQ * R);
+    cfg_hold = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("slice %0d: lines of one bank against one-line packets", slice));
+      for (int bank = 0; bank < 4; bank++) begin
+        int same [$], others [$];
+        for (int local_queue = 2; local_queue < 4; local_queue++) begin
+          source_packet p = new_packet(4 * local_queue + slice);
+          add_random_buffer(p, R, 0, R * 64, 1'b1);
+          push(p);
+        end
+        for (int i = 0; i < 16; i++)
+          for (int local_queue = 0; local_queue < 2; local_queue++) begin
+            source_packet p = new_packet(4 * local_queue + slice);
+            add_random_buffer(p, 1, 0, 64, 1'b1);
+            push(p);
+          end
+        wait_source_empty(4000);
+        wait_held(2 * R + 32, 4000);
+
+        // send the one-line packets with the stream stopped
+        cfg_ready_pm = 0;
+        release_held(slice);
+        release_held(4 + slice);
+        core_cycles(20);
+
+        // start the stream and send the lines of the bank back to back
+        foreach (hold_list[i])
+          if (hold_list[i] % 4 == bank) same.push_back(hold_list[i]);
+          else others.push_back(hold_list[i]);
+        hold_list = {same, others};
+        cfg_ready_pm = 1000;
+        cfg_hold_release = same.size();
+        while (cfg_hold_release > 0) core_cycles(1);
+        cfg_hold_release = others.size();
+        wait_drained(4000);
+      end
+    end
+    cfg_hold = 0;
+    cfg_hold_release = 0;
+  endtask
+
   task automatic run_banks();
     power_on();
     start_engine(1);
     park_behind_reads();
     check_counters("parked lines");
+    one_bank_against_short_packets();
+    check_counters("one bank against one-line packets");
     cfg_banks      = 1;
     cfg_delay_min  = 60;
     cfg_delay_max  = 160;
