@@ -107,12 +107,16 @@ early: place
 # Partitions come first, because the top's levels check reads their runs.
 # The base is timed at 960 MHz, so the sign-off runs go without
 # CORE_PERIOD_PS; each run has its own folder. The two partitions' runs go
-# side by side and the top's alone, each on SIGNOFF_JOBS cores, which keeps
-# the whole engine's run within the machine's memory. Every step runs, and
-# the target fails at the end if any of them failed.
+# side by side on SIGNOFF_JOBS cores each, and the top's alone on
+# SIGNOFF_TOP_JOBS, which keeps the whole engine's run within the machine's
+# memory (about 20 GB for the top). Most of the top's run is DRC over 570
+# windows, which takes the cores. Every step runs, and the target fails at
+# the end if any of them failed.
 SIGNOFF_JOBS = 4
+SIGNOFF_TOP_JOBS = 12
 PARTITION_LEVELS = txg_slice txg_req
-signoff_run = env -u CORE_PERIOD_PS signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) --out build/signoff/$1 \
+signoff_jobs = $(if $(filter txg_top%,$1),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS))
+signoff_run = env -u CORE_PERIOD_PS signoff run signoff/$1.toml -j $(call signoff_jobs,$1) --out build/signoff/$1 \
 	> build/signoff/$1.log 2>&1; status=$$?; tail -n 3 build/signoff/$1.log; exit $$status
 signoff_partitions = pids=""; for level in $(PARTITION_LEVELS); do \
 	  echo "signoff: $${level}$1"; ( $(call signoff_run,$${level}$1) ) & pids="$$pids $$!"; \
