@@ -183,9 +183,9 @@ routed level are covered from the first full layout pass on.
      - minor
      - The split is 250 ps for the trunk, 310 ps for a partition tree and
        35 ps of margin.
-     - flat timing script: 566.1 ps flat at SS; the trunk takes about
-       301 ps to the slices' pins, over its 250 ps, and the slice tree
-       257 ps (runs/041, runs/042)
+     - flat timing script: 571.9 ps flat at SS (runs/044); extracted,
+       the trunk reaches the slices' pins at 263 to 289 ps, over its
+       250 ps, and the slice tree takes 242 ps (runs/041, runs/046)
    * - R2-1
      - An aligned 2,048-byte buffer fills all 32 slots of a ring at Q = 8. A
        zero-length end-of-packet descriptor after it needed a 33rd slot, and

@@ -268,11 +268,15 @@ pin, so that no trunk cell stands on a partition. The tree builder clocks
 the top's own registers without the partitions. Each early branch, and the
 root of the register tree, is then padded with buffers until the
 partitions' registers (branch arrival plus the view's clock tree path) and
-the top's registers meet at the latest of them. The branch to slice 1
-comes to about 304 ps at SS, over the 250 ps budget, since the kit's
-fastest repeater covers about 42 ps per 100 um there. The flat insertion
-stays within its cap, because the slice tree, also of SLVT cells, takes
-about 245 ps.
+the top's registers meet at the latest of them. On the extracted layout
+the branches reach the slices' clock pins at 263 to 289 ps at SS and the
+request partition's at 336 ps (the mean of the early and late arrival),
+over the 250 ps budget. The unpadded branch to slice 1 takes 263 ps, about
+60% of it in cells and 40% in the minimum-width wires between them. The
+other branches are padded on purpose, to meet the top's registers. The
+flat insertion stays within its cap, because the slice tree, also of SLVT
+cells, takes about 242 ps. A wide wire rule on the trunk was tried and not
+taken (runs/046).
 
 Clock skew. Of the 100 ps, 50 ps is allowed among the registers of one
 partition and 30 ps between the clock pins of the partitions, which leaves

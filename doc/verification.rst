@@ -220,6 +220,10 @@ The last column gives the result of the present bench. It was reproduced with
 the mutant-capable benches built from the mutated netlists of those sign-off
 runs and selected with ``+signoff_mutant=N``, not by a new sign-off run. The
 same benches pass every run without a mutant, and so does the plain RTL.
+The sign-off command's own runs of bench, coverage and mutants on commit
+b7ce29c, which has this bench, drew the same mutants and caught 27 of 30 and
+20 of 20 in the slice, 28 of 30 and 20 of 20 in the request partition, and
+28 of 30 and 18 of 20 at the top (90%, 100%, 93%, 100%, 93% and 90%).
 Mutants that survive change only what the specification leaves free, or are
 equivalent to the design. An equivalence below rests on the reasoning given
 and on probes in the named runs; no proof was run.
