@@ -42,3 +42,4 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 044,5049732,txg_top,route,0.0,0.0,0.0,0,0,,,RTL of c4b7407 rebuilt; 11235 hold cells; flat insertion 572.1 ps and skew 57.2 ps
 044,ed1dd63,txg_top,route,0.0,0.0,0.0,0,0,,,hold repaired on the extracted routes only; 4930 hold cells; flat insertion 571.9 ps and skew 57.3 ps
 044,ed1dd63 with no repair after the tree,txg_top,route,0.0,0.0,0.0,0,0,,,trial: shift-mode session took 2763 hold cells instead; 4692 in all; not kept
+046,ed1dd63 with a wide rule on the trunk,txg_top,route,0.0,0.0,0.0,0,0,,,trial: slices' pins 242.1 to 250.7 ps; flat hold -7.2 ps func FF and -24.3 ps shift FF; not kept
