@@ -3,6 +3,9 @@
 include = ["signoff/txg_top.limits.toml", "build/txg_top/eco/frozen.toml"]
 design = "designs/txg_top_eco.json"
 
+# the flat top with four slices is large
+patience = 3
+
 [files]
 synth = "build/txg_top/synth/txg_top.v"
 def = "build/txg_top/eco/txg_top.def"
@@ -105,7 +108,7 @@ reason = "held address, data and response, read only after the synchronized requ
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.core_running"]
+from = ["u_reset.second_stage[5]"]
 reason = "the APB side watches the core reset to end accesses with PSLVERR"
 
 # reset ports, asynchronous assertion
@@ -138,3 +141,9 @@ reason = "test_mode is tied to 0 in functional operation and the testbench, so t
 [[goal]]
 figure = "bench_stream_idle_cycles"
 max = 0
+
+# APB inputs that the register file has no use for
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable field lies in bits 1 to 0 and a counter clears on any write, so the upper write data is not carried across the crossing; an access starts in its setup cycle and PREADY rises only in the access phase, so PENABLE adds nothing"
