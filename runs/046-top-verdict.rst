@@ -1,7 +1,8 @@
 Top sign-off, IR share and a wide trunk
 =======================================
 
-Whole runs of the sign-off command on the top as built with the flow of
+Whole runs of the sign-off command on the top, and the slice's 1.0 GHz ECO
+run, as built with the flow of
 ed1dd63 (RTL of c4b7407, the same layout as runs/044 and runs/045), this
 time on 12 cores, so that the DRC over 570 windows could finish. The
 command is version 1.6d. The runs also tried both tool items of
@@ -136,10 +137,33 @@ The same rule on the 34 register-tree nets longer than 60 um took the
 top's register tree from 476 to 446 ps at global route, which would let
 the slices' branches stay unpadded; that was not routed.
 
+The slice's ECO run
+-------------------
+
+Run alone on 12 cores (commit 416df3a, the bench of 52aa346, ``--record``),
+the slice's 1.0 GHz ECO run passed in 31 minutes:
+
+::
+
+  PASS  frozen       5 of 5 items passed, 219 s
+  PASS  drc          3 of 3 items passed, 1426 s
+  PASS  mutants      2 of 2 items passed, 1736 s
+  PASS  ir           2 of 2 items passed, 1810 s
+  figures: bench_stream_gbps=64 bench_stream_idle_cycles=0 ... power_mw=73.841 period_ns=1 setup_slack_ns=0.001882 hold_slack_ns=0.008759
+  SIGNOFF PASS txg_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +1.9 ps (the ECO round's own report gave +2.5 ps), hold at
+FF +8.8 ps, IR drop 1.35% and mutants 27 of 30 and 20 of 20.
+
 What was not checked
 --------------------
 
 The wide trunk went through no sign-off run, DRC or equivalence check,
 only the router's own DRC and the flat timing script.
-The top's 1.0 GHz ECO run was not made. The slice's ECO run was started
-again, alone after the top's, on 3 cores.
+
+The top's 1.0 GHz ECO run has no verdict. Its configuration lacked the
+base's list of unread APB inputs, so its structure check failed; it was
+stopped after ten minutes, when it held 24.5 GB beside the slice's ECO run
+and the machine had 1 GB left, and the memory watch stopped the slice's
+run too. The configuration was corrected (416df3a), and the ECO runs go one
+at a time from now on.

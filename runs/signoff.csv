@@ -53,6 +53,24 @@ txg_slice,setup_slack_ns,0.010243
 txg_slice,synth_cells,41403
 txg_slice,timed_endpoints,60008
 txg_slice,wire_length_um,1.04429e+06
+txg_slice_eco,bench_latency_24_lines_cycles,11
+txg_slice_eco,bench_latency_24_lines_offset_cycles,12
+txg_slice_eco,bench_latency_one_line_cycles,11
+txg_slice_eco,bench_latency_short_cycles,11
+txg_slice_eco,bench_stream_gbps,64
+txg_slice_eco,bench_stream_idle_cycles,0
+txg_slice_eco,cell_area_um2,9010.44
+txg_slice_eco,core_area_um2,41215.6
+txg_slice_eco,die_area_um2,42115.3
+txg_slice_eco,excepted_endpoints,0
+txg_slice_eco,exceptions,2
+txg_slice_eco,hold_slack_ns,0.008759
+txg_slice_eco,period_ns,1
+txg_slice_eco,power_mw,73.8411
+txg_slice_eco,setup_slack_ns,0.001882
+txg_slice_eco,synth_cells,41403
+txg_slice_eco,timed_endpoints,60008
+txg_slice_eco,wire_length_um,1.04426e+06
 txg_top,bench_latency_24_lines_cycles,11
 txg_top,bench_latency_24_lines_offset_cycles,12
 txg_top,bench_latency_one_line_cycles,11
