@@ -140,7 +140,7 @@ the slices' branches stay unpadded; that was not routed.
 The slice's ECO run
 -------------------
 
-Run alone on 12 cores (commit 416df3a, the bench of 52aa346, ``--record``),
+Run alone on 12 cores (the working tree of 416df3a, the bench of 52aa346, ``--record``),
 the slice's 1.0 GHz ECO run passed in 31 minutes:
 
 ::
