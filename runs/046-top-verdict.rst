@@ -155,6 +155,29 @@ the slice's 1.0 GHz ECO run passed in 31 minutes:
 Setup at SS is +1.9 ps (the ECO round's own report gave +2.5 ps), hold at
 FF +8.8 ps, IR drop 1.35% and mutants 27 of 30 and 20 of 20.
 
+The top's ECO run in part
+-------------------------
+
+With the configuration mended and nothing beside it, a run of the top's
+ECO configuration limited to frozen, structure, slack, electrical and
+clocks (``--only``, so no sign-off) took 25 minutes on 12 cores:
+
+::
+
+  PASS  structure    7 of 7 items passed, 67 s
+  PASS  frozen       5 of 5 items passed, 245 s
+  PASS  electrical   13 of 13 items passed, 953 s
+  PASS  slack        45 of 45 items passed, 954 s
+  PASS  clocks       16 of 16 items passed, 1489 s
+  figures: period_ns=1 setup_slack_ns=0.057244 hold_slack_ns=0.008542
+
+At 1.0 GHz the top's setup slack at SS is +57.2 ps (from ``u_req``'s
+``alloc_offset[2]`` to slice 3, timed through the partitions' ECO views)
+and its hold at FF +8.5 ps. The ECO round's own report gave +22.3 ps at
+SS; the difference between the two was not traced. The other checks of
+that configuration,
+DRC and IR among them, were not run.
+
 What was not checked
 --------------------
 
@@ -166,4 +189,4 @@ base's list of unread APB inputs, so its structure check failed; it was
 stopped after ten minutes, when it held 24.5 GB beside the slice's ECO run
 and the machine had 1 GB left, and the memory watch stopped the slice's
 run too. The configuration was corrected (416df3a), and the ECO runs go one
-at a time from now on.
+at a time from now on. Only the part run above was made since.
