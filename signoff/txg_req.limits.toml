@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram_256x64 = 3.0
+
+# outline at RTL freeze: die 143.478 x 97.2 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13946.1

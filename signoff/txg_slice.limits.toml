@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 4.0
+
+# outline at RTL freeze: die 250.776 x 167.94 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42115.4

@@ -87,3 +87,8 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_stream_gbps"
 min = 61.0
+
+# outline at RTL freeze: die 740.88 x 370.44 um, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 274451.6
