@@ -11,8 +11,8 @@ gds = "build/txg_slice/eco/txg_slice.gds"
 # the routed base, signed off at 960 MHz
 [frozen]
 start = "build/txg_slice/final/txg_slice.def"
-keep = ["logic", "pins", "outline", "placement"]
-reason = "the timing ECO may only size, swap Vt, buffer and shift cells by under 5 um"
+keep = ["logic", "pins", "outline", "placement", "clock_tree", "ports"]
+reason = "the timing ECO may only size, swap Vt, buffer and shift cells by under 5 um; the clock tree and the ports stay as built"
 
 # port budgets, derived from the top floorplan in the plan
 # every other port, scan and reset included
@@ -97,3 +97,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[goal]]
 figure = "bench_stream_idle_cycles"
 max = 0
+
+# the revision's own targets: a round that falls back to 960 MHz fails
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
+[[goal]]
+figure = "bench_stream_gbps"
+min = 64

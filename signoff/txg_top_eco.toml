@@ -14,8 +14,8 @@ gds = "build/txg_top/eco/txg_top.gds"
 # the routed base, signed off at 960 MHz
 [frozen]
 start = "build/txg_top/final/txg_top.def"
-keep = ["logic", "pins", "outline", "placement"]
-reason = "the timing ECO may only size, swap Vt, buffer and shift cells by under 5 um"
+keep = ["logic", "pins", "outline", "placement", "clock_tree", "ports"]
+reason = "the timing ECO may only size, swap Vt, buffer and shift cells by under 5 um; the clock tree and the ports stay as built"
 
 # scan ports, timed in shift mode at 100 MHz
 [[timing.port]]
@@ -147,3 +147,12 @@ max = 0
 what = "unread_input"
 names = ["apb_penable", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "every writable field lies in bits 1 to 0 and a counter clears on any write, so the upper write data is not carried across the crossing; an access starts in its setup cycle and PREADY rises only in the access phase, so PENABLE adds nothing"
+
+# the revision's own targets: a round that falls back to 960 MHz fails
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
+[[goal]]
+figure = "bench_stream_gbps"
+min = 64
