@@ -193,6 +193,12 @@ of the packet.
 - The arbiter between slices prefers packets whose lines have all arrived
   (complete offers, round-robin) and starts an incomplete one only when no
   slice offers a complete packet.
+- Within a slice, the packet to follow the one being framed is chosen again
+  in every cycle until the framed packet ends, so a packet whose lines have
+  all arrived goes ahead of an incomplete one chosen earlier. The slice sees
+  a packet as complete one or two cycles after its last line is written, so
+  a packet that completes that close to the end of the framed packet can
+  still follow the incomplete one.
 
 Latency. When the engine has no other work and ``tx_tready`` is high, the
 first beat of a packet is on ``tx_*`` (``tx_tvalid`` high) at most 12 cycles

@@ -140,8 +140,8 @@ The findings named below are those of *Design review*.
      - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. Every cycle of the window carries a beat, so an idle cycle fails the run (the sign-off goal on ``stream_idle_cycles`` also holds it at 0). All drop and retry counters stay zero.
      - DR-1, DR-5, DR-15
    * - latency
-     - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle. Then nine trials in which ``tx_tready`` is low behind a two-line packet of slice C, a packet of the queue under test gets every line but one, and slice B (next after C in the round-robin) offers a two-line packet without its second line. The held line comes after the slice has stopped for the stream, with 8 to 10 lines ahead of it (nine fill a stopped slice), on every local queue and at several ring indexes, once on the packet's last line. Last, for each slice in turn, ``tx_tready`` is low behind a four-line packet of slice C, and a three-line packet without its third line waits in the slice's stream buffer behind a one-line packet of the same queue, its second beat offered. The one-line packet and then a 48-line packet of slice C are sent, and slice B completes a two-line packet meanwhile.
-     - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet. In each trial the packet completed during the stall goes ahead of slice B's, which the arbitration check judges. In the last trials slice B's packet goes ahead of the incomplete one, although the slice under test comes first in the round-robin after C, so the complete flag of a packet that waits behind another in the stream buffer must stay clear.
+     - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle. Then nine trials in which ``tx_tready`` is low behind a two-line packet of slice C, a packet of the queue under test gets every line but one, and slice B (next after C in the round-robin) offers a two-line packet without its second line. The held line comes after the slice has stopped for the stream, with 8 to 10 lines ahead of it (nine fill a stopped slice), on every local queue and at several ring indexes, once on the packet's last line. Last, for each slice in turn, ``tx_tready`` is low behind a four-line packet of slice C, and a three-line packet without its third line waits in the slice's stream buffer behind a one-line packet of the same queue, its second beat offered. The one-line packet and then a 48-line packet of slice C are sent, and slice B completes a two-line packet meanwhile. Then, for each slice in turn, ``tx_tready`` is low while a 48-line packet of one queue (C) is framed, and the first of three lines of a packet of another queue (A) of the same slice arrives, so the scheduler takes that incomplete packet as the one to follow. Ten cycles after ``tx_tready`` rises, both lines of a packet of a third queue (B) of the slice arrive.
+     - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet. In each trial the packet completed during the stall goes ahead of slice B's, which the arbitration check judges. In the last trials slice B's packet goes ahead of the incomplete one, although the slice under test comes first in the round-robin after C, so the complete flag of a packet that waits behind another in the stream buffer must stay clear. In the trials within one slice, B's packet completes at least 16 cycles before the last beat of C's packet (36 in the run), which leaves margin for the one or two cycles the scheduler needs to see it complete. B's packet leaves before A's packet starts, and A's packet is whole once its other lines arrive.
      - DR-3
    * - retry
      - Single retries (12%), then a storm (50%, with tags retried up to 24 times running, and backpressure), then about 110 held reads answered with retries in consecutive cycles, then retries with one credit returned about every 25 cycles. Last, a read held on every one of the 1,024 slots, each tag then retried six times over a round trip of 4 to 10 cycles while credits come back at 30% of cycles.

@@ -1534,6 +1534,73 @@ module txg_tb;
     wait_drained(2000);
   endtask
 
+  // The stream is stopped inside a 48-line packet of queue C. Queue A gets
+  // the first of its three lines, so the scheduler takes A's incomplete
+  // packet as the one to follow. Once the stream runs again, both lines of
+  // queue B arrive well before C's packet ends. The scheduler sees a packet
+  // complete one or two cycles after its last line, so B's lines are timed
+  // to leave margin for that lag. B's packet must leave ahead of A's.
+  task automatic overtake_trial(int slice);
+    int incomplete = 4 * (slice % 4) + slice;
+    int complete   = 4 * ((slice + 1) % 4) + slice;
+    int framed     = 4 * ((slice + 2) % 4) + slice;
+    int n = 0;
+    longint margin;
+    expected_packet overtaking;
+    source_packet p;
+    note($sformatf("slice %0d: queue %0d overtakes queue %0d behind queue %0d", slice, complete, incomplete,
+                   framed));
+
+    // frame C's packet against a stopped stream
+    cfg_ready_pm = 0;
+    p = new_packet(framed);
+    add_random_buffer(p, 48, 0, 48 * 64, 1'b1);
+    push(p);
+    p = new_packet(incomplete);
+    add_random_buffer(p, 3, 0, 192, 1'b1);
+    push(p);
+    p = new_packet(complete);
+    add_random_buffer(p, 2, 0, 128, 1'b1);
+    push(p);
+    wait_held(53, 2000);
+    overtaking = expected[complete][0];
+    release_held(framed);
+    core_cycles(20);
+
+    // let A's packet be chosen to follow
+    release_held(incomplete, 0, 1);
+    core_cycles(20);
+
+    // complete B's packet while C's is still framed
+    cfg_ready_pm = 1000;
+    core_cycles(10);
+    release_held(complete);
+    while (expected[framed].size() > 0) begin
+      core_cycles(1);
+      if (++n > 400) fail($sformatf("packet of queue %0d did not end", framed));
+    end
+    margin = slice_last_end[slice] - overtaking.complete_cycle;
+    note($sformatf("queue %0d complete %0d cycles before the last beat of queue %0d", complete, margin, framed));
+    if (margin < 16) fail($sformatf("queue %0d completed only %0d cycles before queue %0d ended", complete, margin,
+                                    framed));
+
+    // B leaves while A still waits for its lines
+    n = 0;
+    while (expected[complete].size() > 0) begin
+      if (sink_open && sink_candidates[0] == incomplete)
+        fail($sformatf("incomplete packet of queue %0d started ahead of the complete packet of queue %0d",
+                       incomplete, complete));
+      core_cycles(1);
+      if (++n > 200) fail($sformatf("complete packet of queue %0d still waits %0d cycles after queue %0d ended",
+                                    complete, n, framed));
+    end
+
+    // A comes out whole afterwards
+    core_cycles(20);
+    release_held(incomplete);
+    wait_drained(2000);
+  endtask
+
   task automatic run_latency();
     source_packet p;
     cfg_hold = 1;
@@ -1574,6 +1641,7 @@ module txg_tb;
       complete_first_trial(11, 31, 9, 31);
       complete_first_trial(14, 60, 9, 6);
       for (int slice = 0; slice < 4; slice++) complete_behind_short_trial(slice);
+      for (int slice = 0; slice < 4; slice++) overtake_trial(slice);
       note($sformatf("%0d incomplete packets started", incomplete_starts - starts));
     end
     check_status_idle();
