@@ -45,6 +45,7 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/backend.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # Rerun a stage only when its inputs' content changes
 # $(call when_changed,STAMP,FILES,SETTINGS,COMMAND) hashes the files and the
@@ -104,41 +105,58 @@ early: place
 	signoff run signoff/txg_top.toml --early build/txg_top/synth/txg_top.v
 
 # Full sign-off of every level from a clean checkout, ECO rounds included
-# Partitions come first, because the top's levels check reads their runs.
-# The base is timed at 960 MHz, so the sign-off runs go without
-# CORE_PERIOD_PS; each run has its own folder. The two partitions' runs go
-# side by side on SIGNOFF_JOBS cores each, and the top's alone on
-# SIGNOFF_TOP_JOBS, which keeps the whole engine's run within the machine's
-# memory (about 20 GB for the top). Most of the top's run is DRC over 570
-# windows, which takes the cores. Every step runs, and the target fails at
-# the end if any of them failed.
-SIGNOFF_JOBS = 4
-SIGNOFF_TOP_JOBS = 12
+# Partitions come first, because the top's levels check reads their runs, and
+# only one top run goes at a time, since one holds up to about 38 GB. The
+# partitions' base runs go beside the top's layout and the ECO rounds, and
+# their ECO runs beside the own checks and the hand-off views. The base is
+# timed at 960 MHz, so the runs go without CORE_PERIOD_PS, each in a folder
+# of its own and with --record. Every step runs, the target fails at the end
+# if any of them failed, and build/signoff/memory.log keeps the machine's
+# memory in use every 30 s.
+SIGNOFF_FLAGS = --record
+SIGNOFF_TOP_JOBS = 14
 PARTITION_LEVELS = txg_slice txg_req
-signoff_jobs = $(if $(filter txg_top%,$1),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS))
-signoff_run = env -u CORE_PERIOD_PS signoff run signoff/$1.toml -j $(call signoff_jobs,$1) --out build/signoff/$1 \
-	> build/signoff/$1.log 2>&1; status=$$?; tail -n 3 build/signoff/$1.log; exit $$status
-signoff_partitions = pids=""; for level in $(PARTITION_LEVELS); do \
-	  echo "signoff: $${level}$1"; ( $(call signoff_run,$${level}$1) ) & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || status=1; done
+signoff_run = env -u CORE_PERIOD_PS signoff run signoff/$1.toml -j $2 $(SIGNOFF_FLAGS) --out build/signoff/$1 \
+	> build/signoff/$1.log 2>&1; status=$$?; echo "signoff: $1 ended"; tail -n 3 build/signoff/$1.log; exit $$status
+signoff_start = echo "signoff: $1 on $2 cores"; ( $(call signoff_run,$1,$2) ) &
+eco_netlists = $(foreach block,$(BLACKBOXES_$1),--block $(block)=build/$(block)/eco/$(block).v)
+own_checks = for level in $(LEVELS); do \
+	  python3 scripts/scan_shift.py $$level || exit 1; \
+	  python3 scripts/xcheck.py $$level || exit 1; \
+	  python3 scripts/scan_shift.py $$level --netlist build/$$level/eco/$$level.v --work build/dft/$${level}_eco \
+	    $$(case $$level in txg_top) echo '$(call eco_netlists,txg_top)';; esac) || exit 1; \
+	  python3 scripts/xcheck.py $$level --netlist build/$$level/eco/$$level.v --work build/dft/$${level}_eco/xcheck \
+	    $$(case $$level in txg_top) echo '$(call eco_netlists,txg_top)';; esac) || exit 1; \
+	done
+
+.PHONY: signoff-own
+signoff-own:
+	$(MAKE) measure LEVEL="$(LEVELS)"
+	$(MAKE) measure-flat
+	$(MAKE) measure-flat-eco
+	$(MAKE) eco-records LEVEL="$(LEVELS)"
+	@$(own_checks)
+	$(MAKE) handoff
 
 signoff:
-	@status=0; mkdir -p build/signoff; \
-	$(MAKE) final views LEVEL="$(PARTITION_LEVELS)" || status=1; \
-	$(MAKE) final LEVEL=txg_top || status=1; \
-	$(call signoff_partitions,); \
-	echo "signoff: txg_top"; ( $(call signoff_run,txg_top) ) || status=1; \
+	@status=0; started=$$(date +%s); mkdir -p build/signoff; \
+	( while true; do echo "$$(date +%H:%M:%S) $$(free -m | awk '/Mem:/{print $$3}') MB used"; sleep 30; done ) \
+	  > build/signoff/memory.log & sampler=$$!; \
+	$(MAKE) -j 2 final views LEVEL="$(PARTITION_LEVELS)" || status=1; \
+	$(call signoff_start,txg_slice,5) slice=$$!; \
+	$(call signoff_start,txg_req,3) req=$$!; \
+	{ $(MAKE) final LEVEL=txg_top && $(MAKE) eco LEVEL="$(LEVELS)"; } || status=1; \
+	wait $$slice || status=1; wait $$req || status=1; \
+	$(call signoff_start,txg_slice_eco,6) slice=$$!; \
+	$(call signoff_start,txg_req_eco,4) req=$$!; \
+	$(MAKE) signoff-own || status=1; \
+	wait $$slice || status=1; wait $$req || status=1; \
+	$(call signoff_start,txg_top,$(SIGNOFF_TOP_JOBS)) top=$$!; wait $$top || status=1; \
 	$(MAKE) measure-ir || status=1; \
-	$(MAKE) measure LEVEL="$(LEVELS)" || status=1; \
-	$(MAKE) measure-flat || status=1; \
-	for level in $(LEVELS); do \
-	  python3 scripts/scan_shift.py $$level || status=1; \
-	  python3 scripts/xcheck.py $$level || status=1; \
-	done; \
-	$(MAKE) eco LEVEL="$(LEVELS)" || status=1; \
-	$(call signoff_partitions,_eco); \
-	echo "signoff: txg_top_eco"; ( $(call signoff_run,txg_top_eco) ) || status=1; \
+	$(call signoff_start,txg_top_eco,$(SIGNOFF_TOP_JOBS)) top=$$!; wait $$top || status=1; \
 	$(MAKE) measure-ir-eco || status=1; \
+	kill $$sampler; \
+	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes, peak $$(sort -k2 -n build/signoff/memory.log | tail -n 1 | cut -d' ' -f2) MB in use"; \
 	exit $$status
 
 # Continuous integration

@@ -50,8 +50,9 @@ build/txg_top/final/inputs.sha256: $(foreach block,$(BLACKBOXES_txg_top),build/$
 
 # Abstract and one timing view a corner, each corner in a session of its own
 views_dir = build/$1/views
+block_libs = $(foreach block,$(BLACKBOXES_$1),$(foreach corner,$(VIEW_CORNERS),build/$(block)/$2/$(block)_$(call lower,$(corner)).lib))
 views_inputs = $(final_dir)/$1.odb $(foreach corner,$(VIEW_CORNERS),$(final_dir)/$1.$(call lower,$(corner)).spef) \
-	$(SDC_$1) flow/views.tcl $(call layout_scripts,$1)
+	$(SDC_$1) flow/views.tcl $(call layout_scripts,$1) $(call block_libs,$1,views)
 views_corner = LEVEL=$1 CORNER=$2 FINAL_DB=$(final_dir)/$1.odb SPEF=$(final_dir)/$1.$(call lower,$2).spef STAGE_DIR=$(views_dir) \
 	$(PNR) -threads $(PNR_THREADS) -exit flow/views.tcl 2>&1 | tee $(views_dir)/views_$(call lower,$2).log
 views_run = mkdir -p $(views_dir) $(foreach corner,$(VIEW_CORNERS),&& $(call views_corner,$1,$(corner)))
@@ -59,6 +60,9 @@ lower = $(subst S,s,$(subst T,t,$(subst F,f,$1)))
 
 build/%/views/inputs.sha256: build/%/route/inputs.sha256 FORCE
 	@$(call when_changed,$@,$(call views_inputs,$*),$(call layout_settings,$*),$(call views_run,$*))
+
+# The top's views are written for the hand-off, from the partitions' views.
+build/txg_top/views/inputs.sha256: $(foreach block,$(BLACKBOXES_txg_top),build/$(block)/views/inputs.sha256)
 
 PARTITIONS = $(filter txg_slice txg_req,$(LAYOUT_LEVEL))
 
@@ -89,20 +93,33 @@ measure: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/route/inputs.sha256)
 	  $(foreach lef,$(call measure_lefs,txg_top),--lef $(lef)) $(foreach block,$(BLACKBOXES_txg_top),--partition $(block)))
 
 # Flat timing of the top with every partition copy, a mode and a corner a run
+# The base is timed at 960 MHz from the final layouts, the revision at
+# 1.0 GHz from the ECO rounds' netlists and parasitics.
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 FLAT_COPIES = u_req=txg_req u_slice0=txg_slice u_slice1=txg_slice u_slice2=txg_slice u_slice3=txg_slice
-flat_spefs = - build/txg_top/final/txg_top.$(call lower,$1).spef \
-	$(foreach copy,$(FLAT_COPIES),$(word 1,$(subst =, ,$(copy))) build/$(word 2,$(subst =, ,$(copy)))/final/$(word 2,$(subst =, ,$(copy))).$(call lower,$1).spef)
+flat_spefs = - build/txg_top/$3/txg_top.$(call lower,$1).spef \
+	$(foreach copy,$(FLAT_COPIES),$(word 1,$(subst =, ,$(copy))) build/$(word 2,$(subst =, ,$(copy)))/$3/$(word 2,$(subst =, ,$(copy))).$(call lower,$1).spef)
 # The timer passes no edge through a clock gate whose test enable is held
 # high, so shift mode is timed with scan_en free.
 FLAT_LIFT_shift = scan_en
-flat_run = CORNER=$2 MODE=$1 LIFT_PORTS="$(FLAT_LIFT_$1)" TOP=txg_top SDC=constraints/txg_top.$1.sdc NETLISTS="$(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/final/$(level).v)" \
-	SPEFS="$(call flat_spefs,$2)" MACRO_LIBS="$(foreach macro,$(sort $(MACROS_txg_slice) $(MACROS_txg_req)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
-	sta -no_splash -exit scripts/measure_flat_timing.tcl 2>&1 | tee build/txg_top/final/flat_$1_$(call lower,$2).log
+# Clock insertion budgets at each partition, trunk/tree in ps, late at SS,
+# and the skew among one partition's registers and between partitions
+FLAT_SPLIT_SKEW = 50/30
+FLAT_SPLIT = u_req 380/205 u_slice0 320/265 u_slice1 320/265 u_slice2 320/265 u_slice3 320/265
+flat_period = $(if $(filter eco,$1),CORE_PERIOD_PS=$(ECO_PERIOD_PS),-u CORE_PERIOD_PS)
+flat_run = env $(call flat_period,$3) CORNER=$2 MODE=$1 LIFT_PORTS="$(FLAT_LIFT_$1)" SPLIT="$(FLAT_SPLIT)" SPLIT_SKEW=$(FLAT_SPLIT_SKEW) TOP=txg_top SDC=constraints/txg_top.$1.sdc \
+	NETLISTS="$(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/$3/$(level).v)" \
+	SPEFS="$(call flat_spefs,$2,,$3)" MACRO_LIBS="$(foreach macro,$(sort $(MACROS_txg_slice) $(MACROS_txg_req)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
+	sta -no_splash -exit scripts/measure_flat_timing.tcl 2>&1 | tee build/txg_top/$3/flat_$1_$(call lower,$2).log
+flat_all = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner),$1) &&)) true
 
+.PHONY: measure-flat-eco
 measure-flat: $(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/route/inputs.sha256)
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)) &&)) true
+	$(call flat_all,final)
+
+measure-flat-eco: $(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/eco/inputs.sha256)
+	$(call flat_all,eco)
 
 # Static IR drop of the top's grid, the top's 1.5% share of the 3% per rail
 # Each partition draws its own run's power evenly over its M6 straps, fed by

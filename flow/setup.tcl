@@ -7,6 +7,14 @@ set level $::env(LEVEL)
 set block_views {}
 source $flow_dir/$level.tcl
 
+# take the blocks' views from an ECO round's folder when asked
+# The revision's own views are timed against its partitions' rounds.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  foreach block [dict keys $block_views] {
+    dict set block_views $block build/$block/$::env(BLOCK_VIEWS)
+  }
+}
+
 # technology and cells
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

@@ -19,6 +19,15 @@ if {$corner ne "SS"} {
 }
 set libs [lmap lib [get_libs *_${corner}_nldm_*] {get_name $lib}]
 set macro_libs [lmap lib [get_libs -quiet $macro_masters] {get_name $lib}]
+
+# time a hardened block with its own view of this corner
+set name [string tolower $corner]
+foreach block [dict keys $block_views] {
+  if {$corner ne "SS"} {
+    read_liberty [dict get $block_views $block]/${block}_$name.lib
+  }
+  lappend macro_libs ${block}_$name
+}
 define_scene [string tolower $corner] -liberty [concat $libs $macro_libs]
 
 # copy the constraints without the input drivers
@@ -44,7 +53,6 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 # write the timing view, and the abstract once
-set name [string tolower $corner]
 write_timing_model -library_name ${level}_$name $out_dir/${level}_$name.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef

@@ -114,6 +114,62 @@ proc measure {corner mode insertion_limit skew_limit} {
   }
   set skew [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 
+  # split each partition's insertion into trunk and tree
+  # The trunk ends at the first clock cell inside the partition, and the tree
+  # runs from there to the partition's latest register or SRAM, both late.
+  set split_failed 0
+  lassign [split [setting SPLIT_SKEW 50/30] /] inner_skew partition_skew
+  set earliest_registers {}
+  foreach {instance budgets} [setting SPLIT " "] {
+    lassign [split $budgets /] trunk_budget tree_budget
+    set entries {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $instance/$::clock_name]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend entries [lindex [clock_arrival $pin] 1]
+      }
+    }
+    if {$entries eq {}} {
+      error "flat timing: no clock cell behind $instance/$::clock_name"
+    }
+    set trunk [tcl::mathfunc::max {*}$entries]
+    set inner_latest 0.0
+    set inner_means {}
+    foreach pin $registers {
+      if {[string match $instance/* [get_full_name $pin]]} {
+        lassign [clock_arrival $pin] mean late
+        set inner_latest [expr {max($inner_latest, $late)}]
+        lappend inner_means $mean
+      }
+    }
+    foreach pin $srams {
+      if {[string match $instance/* [get_full_name $pin]]} {
+        set inner_latest [expr {max($inner_latest, [lindex [clock_arrival $pin] 1])}]
+      }
+    }
+    set tree [expr {$inner_latest - $trunk}]
+    set earliest [tcl::mathfunc::min {*}$inner_means]
+    set spread [expr {[tcl::mathfunc::max {*}$inner_means] - $earliest}]
+    lappend earliest_registers $earliest
+    set pass [expr {$trunk <= $trunk_budget && $tree <= $tree_budget && $spread <= $inner_skew}]
+    puts [format "flat timing: %s/%s split %s trunk %.1f of %g, tree %.1f of %g, insertion %.1f, registers %.1f to %.1f, skew %.1f of %g: %s" \
+      $mode $corner $instance $trunk $trunk_budget $tree $tree_budget $inner_latest \
+      $earliest [tcl::mathfunc::max {*}$inner_means] $spread $inner_skew [expr {$pass ? "PASS" : "FAIL"}]]
+    if {!$pass} {
+      set split_failed 1
+    }
+  }
+
+  # hold the partitions' earliest registers together
+  if {[llength $earliest_registers] > 1} {
+    set between [expr {[tcl::mathfunc::max {*}$earliest_registers] - [tcl::mathfunc::min {*}$earliest_registers]}]
+    set pass [expr {$between <= $partition_skew}]
+    puts [format "flat timing: %s/%s split between partitions %.1f of %g: %s" $mode $corner $between $partition_skew \
+      [expr {$pass ? "PASS" : "FAIL"}]]
+    if {!$pass} {
+      set split_failed 1
+    }
+  }
+
   # judge the figures
   set failed 0
   foreach {name value limit sense} [list setup_wns_ps $setup 0.0 min hold_wns_ps $hold 0.0 min \
@@ -124,6 +180,9 @@ proc measure {corner mode insertion_limit skew_limit} {
     if {!$pass} {
       set failed 1
     }
+  }
+  if {$split_failed} {
+    set failed 1
   }
   puts "flat timing: [llength $registers] registers, latest $latest_pin"
   if {$sram_means ne {}} {
