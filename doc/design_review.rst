@@ -7,7 +7,9 @@ cases through it step by step (area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards), recomputed its budgets, and reported only faults
 that they could show with a failing case. The corrected plan was then reviewed
-a second time by reading only, and those findings are R2-1 to R2-4.
+a second time by reading only, and those findings are R2-1 to R2-4. The clock
+insertion split, derived again from the extracted trees, was reviewed in the
+same way, and those findings are R3-1 to R3-5.
 
 A fault is serious when it breaks function, throughput or a sign-off limit,
 and minor otherwise. A test named ``+test=NAME`` is a run of the top-level
@@ -181,11 +183,11 @@ routed level are covered from the first full layout pass on.
        at SS and the trunk to the farthest slice about 240 ps, which the
        first split of the 595 ps did not allow.
      - minor
-     - The split is 250 ps for the trunk, 310 ps for a partition tree and
-       35 ps of margin.
-     - flat timing script: 571.9 ps flat at SS (runs/044); extracted,
-       the trunk reaches the slices' pins at 263 to 289 ps, over its
-       250 ps, and the slice tree takes 242 ps (runs/041, runs/046)
+     - The split was 250 ps for the trunk, 310 ps for a partition tree and
+       35 ps of margin. No trunk met its 250 ps in four attempts, and the
+       split was derived again from the extracted trees (R3-1 to R3-5).
+     - flat timing script (``make measure-flat``, ``make measure-flat-eco``),
+       which judges each partition's trunk, tree and skew share
    * - R2-1
      - An aligned 2,048-byte buffer fills all 32 slots of a ring at Q = 8. A
        zero-length end-of-packet descriptor after it needed a 33rd slot, and
@@ -223,3 +225,47 @@ routed level are covered from the first full layout pass on.
        off at 1,041.7 ps, and the netlist is frozen only when analysis at
        1,000 ps shows that the remaining violations fit the ECO limits.
      - placed and routed timing runs at 1,000 ps, recorded in ``runs/``
+   * - R3-1
+     - With the split derived again from the built trees (slice 320 + 265 +
+       10 ps, request partition 370 + 205 + 20 ps), a trunk padded until every
+       register meets the latest slice's (316 + 256 = 572 ps) needs 375 ps to
+       the request partition, over its 370 ps.
+     - minor
+     - The request partition's trunk gets 380 ps and its margin 10 ps, each
+       partition's trunk and tree trade only within 585 ps, and the balance
+       target is the skew split, not one arrival.
+     - flat timing script, split lines of each mode and corner
+   * - R3-2
+     - The revision may resize clock buffers, and the budgets leave 4 to 6 ps
+       on the slowest trunks and trees. Nothing measured the revision.
+     - serious
+     - The ECO rounds keep every clock tree cell, the ECO configurations
+       keep ``clock_tree`` frozen, and the revision's flat timing judges the
+       same budgets.
+     - ``make measure-flat-eco``, the ``frozen`` check of each ECO run
+   * - R3-3
+     - The SRAMs are clocked about 45 ps ahead of their registers and are
+       left out of the skew. Counted with the registers, the spread exceeds
+       100 ps.
+     - serious
+     - None in the layout. The lead is the hold fix of the SRAM inputs, so it
+       is intended skew, and the skew limit is applied to the registers.
+       Under the strict reading the spread is a known miss, listed with its
+       figure in the integration notes.
+     - flat timing script, SRAM and register arrival line
+   * - R3-4
+     - Only the base at SS in functional mode was measured, and the skew
+       split (50 ps in a partition, 30 ps between partitions) was not judged.
+     - serious
+     - The flat timing script judges insertion, flat skew, each partition's
+       register skew and the spread of the partitions' earliest registers,
+       in both modes at SS and FF, for the base and the revision, and fails
+       on a miss.
+     - ``make measure-flat``, ``make measure-flat-eco``
+   * - R3-5
+     - The plan said that the clock tree uses LVT, while the trunk is built
+       of SLVT inverters.
+     - minor
+     - The plan names the SLVT trunk as the exception, counted in the top's
+       SLVT share.
+     - SLVT share script (``make measure``)

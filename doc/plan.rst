@@ -250,15 +250,46 @@ At 1.0 GHz this is 568.75 ps from an ``h2d_*`` pin to the H2D register and
 requires the registers of one port path to be clocked within 30 ps of their
 mean, so the registers of each interface hang on one branch of the trunk.
 
-Clock insertion. The cap of 595 ps from ``core_clk`` to any sink is split into
-250 ps for the top trunk, 310 ps for a partition tree and 35 ps of margin. A
-gated slice tree driven from the middle of the slice's west edge takes 280 to
-320 ps at SS. The trunk's longest branch to a partition runs about 690 um from
-the corner to the clock pin of slice 1 (see Floorplan). The trunk to
-the farthest slice was estimated at about 240 ps at SS on a narrower top, so
-the first clock tree of the top must confirm this branch against its 250 ps
-before the partition pins are fixed. The trunk is routed on M5 to M7 with wide
-buffers, whose low resistance keeps the long branches within budget.
+Clock insertion. The cap of 595 ps runs from ``core_clk`` to the latest
+sink, late at SS with the 5% derate. It is split at each partition into the
+top trunk, up to the first clock cell inside the partition, and the
+partition's own tree, from that cell to its latest register or SRAM. The
+split below comes from the trees as built and extracted, because the first
+split (250 ps for the trunk, 310 ps for a partition tree and 35 ps of margin)
+was set before the top's floorplan and no trunk met its 250 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - partition
+     - trunk
+     - tree
+     - margin
+     - measured, trunk and tree
+   * - slice (each of four)
+     - 320 ps
+     - 265 ps
+     - 10 ps
+     - 294 to 316 ps and 256 to 259 ps
+   * - request partition
+     - 380 ps
+     - 205 ps
+     - 10 ps
+     - 365 ps and 197 ps
+
+The measured figures are those of the base in functional mode at SS. The
+trunk and the tree of a partition may trade against each other only within
+its total of 585 ps. The balancing described below does not bring every
+register to one arrival. It leaves the partitions' registers within the skew
+split below, so the request partition's registers end about 10 ps before the
+latest slice's. The ECO rounds keep every clock tree cell, and the revision is
+held to the same budgets. ``make measure-flat`` and ``make measure-flat-eco``
+judge each trunk, tree and skew share in both modes at SS and FF, for the
+base and for the revision, and fail on a miss. The request partition's trunk
+is the longest, since its branch is padded to meet the top's registers while
+its own tree is the shortest. The margin is small because the cap is judged
+on the extracted layout with the derate included.
 
 The trunk as built is a chain of SLVT inverters (``INVx13``) at most 100 um
 apart, laid by the top's clock tree step from the corner pin through the
@@ -268,22 +299,20 @@ pin, so that no trunk cell stands on a partition. The tree builder clocks
 the top's own registers without the partitions. Each early branch, and the
 root of the register tree, is then padded with buffers until the
 partitions' registers (branch arrival plus the view's clock tree path) and
-the top's registers meet at the latest of them. On the extracted layout
-the branches reach the slices' clock pins at 263 to 289 ps at SS and the
-request partition's at 336 ps (the mean of the early and late arrival),
-over the 250 ps budget. The unpadded branch to slice 1 takes 263 ps, about
-60% of it in cells and 40% in the minimum-width wires between them. The
-other branches are padded on purpose, to meet the top's registers. The
-flat insertion stays within its cap, because the slice tree, also of SLVT
-cells, takes about 242 ps. A wide wire rule on the trunk was tried and not
-taken (runs/046).
+the top's registers meet at the latest of them. The unpadded branch to
+slice 1 takes about 60% of its delay in cells and 40% in the minimum-width
+wires between them. A wide wire rule on the trunk brought the slices'
+branches to about 250 ps but broke flat hold at FF, and was not taken
+(runs/046).
 
 Clock skew. Of the 100 ps, 50 ps is allowed among the registers of one
-partition and 30 ps between the clock pins of the partitions, which leaves
-20 ps of margin. Each partition's timing view carries its measured insertion,
-and the top balances its trunk taps to it. The SRAMs are clocked ahead of
-their registers on purpose (see below) and count for the insertion, not for
-the skew.
+partition and 30 ps between the earliest registers of the partitions, which
+leaves 20 ps of margin. Each partition's timing view carries its measured
+insertion, and the top balances its trunk taps to it. The SRAMs are clocked
+ahead of their registers on purpose (see below), so they count for the
+insertion and not for the skew among registers. Counted with the registers,
+the SRAMs' earlier arrival would take the spread past 100 ps (see
+``doc/integration.rst`` for the figures).
 
 Hold at the SRAM pins. Every SRAM input needs 50 ps of hold at every corner.
 A scan flop launches in about 33 ps at FF, so a direct path from a flop misses
@@ -686,7 +715,9 @@ Modes and corners
 On-chip variation is 5%, early and late, on cells and nets. The SRAMs have
 typical views only, so their instances get a 10% derate, and figures that rest
 on those views are estimates. SLVT is at most 28% of the cells of every level,
-and the flops and the clock tree use LVT.
+and the flops and the partitions' clock trees use LVT. The top's trunk uses
+SLVT inverters, because LVT lengthens it past its budget (see Clocks and timing budgets), and
+they count towards the top's share.
 
 The 1.0 GHz revision
 --------------------
