@@ -105,16 +105,17 @@ early: place
 	signoff run signoff/txg_top.toml --early build/txg_top/synth/txg_top.v
 
 # Full sign-off of every level from a clean checkout, ECO rounds included
-# Partitions come first, because the top's levels check reads their runs, and
-# only one top run goes at a time, since one holds up to about 38 GB. The
-# partitions' base runs go beside the top's layout and the ECO rounds, and
-# their ECO runs beside the own checks and the hand-off views. The base is
-# timed at 960 MHz, so the runs go without CORE_PERIOD_PS, each in a folder
-# of its own and with --record. Every step runs, the target fails at the end
-# if any of them failed, and build/signoff/memory.log keeps the machine's
-# memory in use every 30 s.
+# Partitions come first, because the top's levels check reads their runs. The
+# partitions' base runs go beside the top's layout, the ECO rounds, the own
+# checks and the hand-off views, and their ECO runs beside the top's base
+# run on two cores each. A top run holds about 25 GB, so the two go one after
+# the other. The base is timed at 960 MHz, so the runs go without
+# CORE_PERIOD_PS, each in a folder of its own and with --record. Every step
+# runs, the target fails at the end if any of them failed, and
+# build/signoff/memory.log keeps the machine's memory in use every 30 s.
 SIGNOFF_FLAGS = --record
-SIGNOFF_TOP_JOBS = 14
+SIGNOFF_TOP_JOBS = 11
+SIGNOFF_TOP_ECO_JOBS = 14
 PARTITION_LEVELS = txg_slice txg_req
 signoff_run = env -u CORE_PERIOD_PS signoff run signoff/$1.toml -j $2 $(SIGNOFF_FLAGS) --out build/signoff/$1 \
 	> build/signoff/$1.log 2>&1; status=$$?; echo "signoff: $1 ended"; tail -n 3 build/signoff/$1.log; exit $$status
@@ -131,29 +132,31 @@ own_checks = for level in $(LEVELS); do \
 
 .PHONY: signoff-own
 signoff-own:
-	$(MAKE) measure LEVEL="$(LEVELS)"
-	$(MAKE) measure-flat
-	$(MAKE) measure-flat-eco
-	$(MAKE) eco-records LEVEL="$(LEVELS)"
-	@$(own_checks)
-	$(MAKE) handoff
+	@status=0; \
+	$(MAKE) measure LEVEL="$(LEVELS)" || status=1; \
+	$(MAKE) measure-flat || status=1; \
+	$(MAKE) measure-flat-eco || status=1; \
+	$(MAKE) eco-records LEVEL="$(LEVELS)" || status=1; \
+	( $(own_checks) ) || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 signoff:
 	@status=0; started=$$(date +%s); mkdir -p build/signoff; \
 	( while true; do echo "$$(date +%H:%M:%S) $$(free -m | awk '/Mem:/{print $$3}') MB used"; sleep 30; done ) \
 	  > build/signoff/memory.log & sampler=$$!; \
 	$(MAKE) -j 2 final views LEVEL="$(PARTITION_LEVELS)" || status=1; \
-	$(call signoff_start,txg_slice,5) slice=$$!; \
-	$(call signoff_start,txg_req,3) req=$$!; \
-	{ $(MAKE) final LEVEL=txg_top && $(MAKE) eco LEVEL="$(LEVELS)"; } || status=1; \
+	$(call signoff_start,txg_slice,6) slice=$$!; \
+	$(call signoff_start,txg_req,4) req=$$!; \
+	{ $(MAKE) final LEVEL=txg_top && $(MAKE) eco LEVEL="$(LEVELS)" && $(MAKE) signoff-own; } || status=1; \
 	wait $$slice || status=1; wait $$req || status=1; \
-	$(call signoff_start,txg_slice_eco,6) slice=$$!; \
-	$(call signoff_start,txg_req_eco,4) req=$$!; \
-	$(MAKE) signoff-own || status=1; \
-	wait $$slice || status=1; wait $$req || status=1; \
-	$(call signoff_start,txg_top,$(SIGNOFF_TOP_JOBS)) top=$$!; wait $$top || status=1; \
+	$(call signoff_start,txg_top,$(SIGNOFF_TOP_JOBS)) top=$$!; \
+	$(call signoff_start,txg_slice_eco,2) slice=$$!; \
+	$(call signoff_start,txg_req_eco,2) req=$$!; \
+	wait $$top || status=1; \
 	$(MAKE) measure-ir || status=1; \
-	$(call signoff_start,txg_top_eco,$(SIGNOFF_TOP_JOBS)) top=$$!; wait $$top || status=1; \
+	wait $$slice || status=1; wait $$req || status=1; \
+	$(call signoff_start,txg_top_eco,$(SIGNOFF_TOP_ECO_JOBS)) top=$$!; wait $$top || status=1; \
 	$(MAKE) measure-ir-eco || status=1; \
 	kill $$sampler; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes, peak $$(sort -k2 -n build/signoff/memory.log | tail -n 1 | cut -d' ' -f2) MB in use"; \

@@ -92,6 +92,12 @@ measure: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/route/inputs.sha256)
 	$(if $(filter txg_top,$(LAYOUT_LEVEL)),python3 scripts/measure_channels.py build/txg_top/final/txg_top.def \
 	  $(foreach lef,$(call measure_lefs,txg_top),--lef $(lef)) $(foreach block,$(BLACKBOXES_txg_top),--partition $(block)))
 
+# Where the hold cells sit and what sets them, at the base's period
+.PHONY: measure-holds
+measure-holds: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/route/inputs.sha256)
+	env -u CORE_PERIOD_PS python3 scripts/measure_hold_cells.py $(LAYOUT_LEVEL) $(if $(filter txg_top,$(LAYOUT_LEVEL)),--flat) \
+	  --pnr $(PNR) --threads $(PNR_THREADS) --work build/hold_cells
+
 # Flat timing of the top with every partition copy, a mode and a corner a run
 # The base is timed at 960 MHz from the final layouts, the revision at
 # 1.0 GHz from the ECO rounds' netlists and parasitics.

@@ -1,7 +1,8 @@
 # Hand-off views of both revisions
 
 # The base ships at 960 MHz from the final layouts, the revision at 1.0 GHz
-# from the ECO rounds. Each level's set goes to build/handoff/REVISION/LEVEL.
+# from the ECO rounds. Each level's set goes to build/handoff/REVISION/LEVEL,
+# for the levels that LEVEL names (all three by default).
 HANDOFF_MODES = func shift
 handoff_source = $(if $(filter eco,$1),build/$2/eco,build/$2/final)
 handoff_views = $(if $(filter eco,$1),build/$2/eco/views,build/$2/views)
@@ -19,10 +20,10 @@ handoff_level = $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$1,$2,$(mode)
 
 .PHONY: handoff handoff-base handoff-eco
 handoff: handoff-base handoff-eco
-	python3 scripts/handoff.py --manifest build/handoff
+	python3 scripts/handoff.py --manifest build/handoff $(foreach level,$(LAYOUT_LEVEL),--manifest-level $(level))
 
-handoff-base: $(foreach level,$(LEVELS),build/$(level)/final/inputs.sha256 build/$(level)/views/inputs.sha256)
-	$(foreach level,$(LEVELS),$(call handoff_level,base,$(level)) &&) true
+handoff-base: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/final/inputs.sha256 build/$(level)/views/inputs.sha256)
+	$(foreach level,$(LAYOUT_LEVEL),$(call handoff_level,base,$(level)) &&) true
 
-handoff-eco: $(foreach level,$(LEVELS),build/$(level)/eco/record.txt)
-	$(foreach level,$(LEVELS),$(call handoff_level,eco,$(level)) &&) true
+handoff-eco: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/eco/record.txt)
+	$(foreach level,$(LAYOUT_LEVEL),$(call handoff_level,eco,$(level)) &&) true

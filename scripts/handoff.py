@@ -50,12 +50,14 @@ def checksum(path):
     return digest.hexdigest()
 
 
-def manifest(root):
+def manifest(root, levels):
     """List every view with its size and checksum, and name the missing ones."""
+    if not root.is_dir():
+        return [str(root)]
     rows = []
     missing = []
     for revision in REVISIONS:
-        for level in LEVELS:
+        for level in levels:
             for name in expected(level):
                 path = root / revision / level / name
                 if not path.is_file() or path.stat().st_size == 0:
@@ -78,10 +80,12 @@ def main():
     parser.add_argument("--views", type=Path, help="folder of the LEF and Liberty views")
     parser.add_argument("--output", type=Path, help="hand-off folder of the level")
     parser.add_argument("--manifest", type=Path, help="hand-off root: write MANIFEST.txt")
+    parser.add_argument("--manifest-level", action="append", choices=LEVELS,
+                        help="level that the manifest must hold (default: all three)")
     args = parser.parse_args()
 
     if args.manifest:
-        missing = manifest(args.manifest)
+        missing = manifest(args.manifest, args.manifest_level or LEVELS)
     elif args.level and args.revision and args.source and args.views and args.output:
         missing = collect(args.level, args.revision, args.source, args.views, args.output)
     else:
