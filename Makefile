@@ -66,7 +66,7 @@ build/%/synth/counts.txt: build/%/synth/inputs.sha256 FORCE
 	@$(call when_changed,build/$*/synth/counts.sha256,build/$*/synth/$*.v scripts/count_cells.py,,\
 	  python3 scripts/count_cells.py build/$*/synth/$*.v > $@ && cat $@)
 
-.PHONY: all synth equiv equiv-placed model test ci early bench-check signoff clean FORCE
+.PHONY: all synth equiv equiv-placed model test ci early bench-check signoff prove-mutants clean FORCE
 
 # Keep every stamp and result that a chain of pattern rules builds
 .SECONDARY:
@@ -82,6 +82,12 @@ model:
 
 test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
+
+# Formal proofs of the surviving mutants that are called equivalent
+# Not part of ci. The set takes about 11 minutes on one core, nearly all of
+# it in slots_record.
+prove-mutants:
+	python3 scripts/prove_mutants.py
 
 equiv-placed: $(foreach level,$(LAYOUT_LEVEL),build/$(level)/equiv_placed/inputs.sha256)
 
