@@ -225,8 +225,10 @@ b7ce29c, which has this bench, drew the same mutants and caught 27 of 30 and
 20 of 20 in the slice, 28 of 30 and 20 of 20 in the request partition, and
 28 of 30 and 18 of 20 at the top (90%, 100%, 93%, 100%, 93% and 90%).
 Mutants that survive change only what the specification leaves free, or are
-equivalent to the design. An equivalence below rests on the reasoning given
-and on probes in the named runs; no proof was run.
+equivalent to the design. ``make prove-mutants`` runs the formal proofs named
+below on the frozen RTL (about 11 minutes on one core), and each proof fails
+on a broken copy of the RTL. The equivalence checker decided none of these
+mutants within its budget.
 
 .. list-table::
    :header-rows: 1
@@ -237,13 +239,13 @@ and on probes in the named runs; no proof was run.
      - present bench
    * - txg_slice
      - ``txg_slice_sched.sv:153``, ``past_complete`` stuck at 1 in the complete flag of the framed queue
-     - Survives. The next packet of the framed queue counts as complete, so it goes ahead of an incomplete packet of another queue of the slice, but never ahead of a complete one. Only the order of the slice's queues changes, which is free.
+     - Survives. The next packet of the framed queue counts as complete, so it can go ahead of another queue's packet of the slice. Only the order of the slice's queues changes, which *Interface and registers*, section Stream, leaves free ("The order of packets from different queues is free").
    * - txg_slice
      - ``txg_slice_framer.sv:380``, bit 3 of ``packets_ahead`` stuck at 0
-     - Equivalent. At most seven packets lie between the SRAM read and the slice's output (four lines in the read pipeline and the line FIFO, then the beat register, the skid entry and the output register), so bit 3 is never set. The banks and backpressure runs reach seven.
+     - Equivalent, proved. ``formal/framer_ahead`` (k-induction, 2 s) bounds ``packets_ahead`` to 7 under the head loop's timing, which ``formal/slots_framing`` (3 s) proves of ``txg_slice_slots``. A limit of 6 fails at step 8, so the bound is reached.
    * - txg_slice
      - ``txg_slice_sched.sv:128``, bit 339 of ``after_found`` inverted
-     - Survives. The look past the framed packet is wrong while the head is at ring index 19. This changes which packet of the slice goes next, and its start by a cycle, which is free.
+     - Survives. The look past the framed packet is wrong while the head is at ring index 19. This changes which packet of the slice goes next, which section Stream leaves free, and delays a start by a cycle, which only the Throughput paragraph bounds.
    * - txg_slice
      - ``txg_slice_sched.sv:130``, bit 162 of ``after_valid`` inverted
      - Caught by workload, with 27 idle cycles in the window.
@@ -255,25 +257,25 @@ and on probes in the named runs; no proof was run.
      - Caught by workload, with 35 idle cycles in the window. The queue pointer never moves, so new packets always start on the lowest eligible queue.
    * - txg_req
      - bit 4 of a write address of the retry queue inverted
-     - Survives. The core reset clears the start of retry group 12 in place of group 28, so after a reset group 28 resumes where it stopped. Only the order of the waiting retries of that group changes, which is free, and the bound of 1,024 reissues still holds.
+     - Survives. The core reset clears the start of retry group 12 in place of group 28, so after a reset group 28 resumes where it stopped. Only the order of the waiting retries of that group changes, which section Link channels bounds only by "No retry waits for more than 1,024 reissues of other tags", and that bound still holds.
    * - txg_req
      - ``txg_req_retry.sv:133``, bit 3 of ``gather_start`` stuck at 0
-     - Equivalent. The mutated OR is the one of group 31, whose other input is zero whenever group 31 is picked, because the group grant is one-hot.
+     - Equivalent, proved. ``formal/retry_pick`` (abc pdr, 10 s) shows that the group grant is one-hot whenever the gather is read, so the mutant gathers the same start. That the gather is ignored while no group is picked rests on reading the RTL.
    * - txg_top
      - ``txg_slice_sched.sv:128`` in slice 3, bit 120 of ``after_found`` stuck at 1
-     - Survives. The look past the framed packet stops at ring index 56 or 57 when the packet ends later, which changes only which packet of slice 3 goes next.
+     - Survives. The look past the framed packet stops at ring index 56 or 57 when the packet ends later, which changes only which packet of slice 3 goes next (section Stream, the order of packets from different queues).
    * - txg_top
      - ``txg_req_arbiter.sv:31``, bit 1 of ``masked`` stuck at 1 in the queue pick
-     - Survives. Queue 1 counts as after every queue above it, and not after queue 0, so it starts packets more often than its turn. The workload run fails on it with ``+seed=2``, 3, 5, 8 or 9, but not with the default seed, even over a window of 30,000 cycles.
+     - Survives. Queue 1 counts as after every queue above it, and not after queue 0, so it starts packets more often than its turn. The order is free by section Stream. The workload run fails on it with ``+seed=2``, 3, 5, 8 or 9, but not with the default seed, even over a window of 30,000 cycles. The Throughput paragraph names the conditions that full rate needs but does not promise it for every seed, and the design itself idles on 4 of 40 seeds, so the bench holds the default seed only.
    * - txg_top
      - ``txg_top_slice_buffer.sv:69``, slice 0's ``tx_complete`` inverted
      - Caught by latency, in the trial for slice 0 with an incomplete packet behind a one-line packet in the stream buffer.
    * - txg_top
      - ``txg_req_gen.sv:398``, bit 10 of ``active`` stuck at 0 in ``ring_quiet`` (control)
-     - Equivalent. A slice starts a packet only once the packet's last line is requested, so a queue with a packet open in the generator always holds a slot, and its ring credit is below full whenever ``active`` is set.
+     - Undecided. A slice starts a packet only once the packet's last line is requested, so a queue with a packet open in the generator should always hold a slot, with its ring credit below full whenever ``active`` is set. That invariant spans the whole top and was not proved, and the equivalence checker gave no answer on the request partition alone.
    * - txg_top
      - ``txg_slice_slots.sv:254`` in slice 2, ``advance && next_valid`` stuck at 1 in ``next_read_any`` (control)
      - Caught by banks, in slice 2 of the phase with lines of one bank against one-line packets. The framer does not give way after a one-line packet, and a line of local queue 3 is lost.
    * - txg_top
      - ``txg_req_gen.sv:298``, ``line_valid`` stuck at 1 in the slot allocation (control)
-     - Equivalent. The slices read the allocation fields only in the cycle after one with ``line_valid``, when the design and the mutant have loaded the same values.
+     - Equivalent, proved in two parts. ``formal/gen_alloc`` (8 s) shows that the records equal the mutant's whenever ``alloc_valid`` is set, and ``formal/slots_record`` (z3 k-induction, 10 min) that ``txg_slice_slots`` ignores the record fields while ``alloc_valid`` is low. That the slots are the only readers of ``alloc_*`` rests on reading the RTL.
