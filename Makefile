@@ -113,15 +113,15 @@ early: place
 # Full sign-off of every level from a clean checkout, ECO rounds included
 # Partitions come first, because the top's levels check reads their runs. The
 # partitions' base runs go beside the top's layout, the ECO rounds, the own
-# checks and the hand-off views, and their ECO runs beside the top's base
-# run on two cores each. A top run holds about 25 GB, so the two go one after
-# the other. The base is timed at 960 MHz, so the runs go without
-# CORE_PERIOD_PS, each in a folder of its own and with --record. Every step
-# runs, the target fails at the end if any of them failed, and
-# build/signoff/memory.log keeps the machine's memory in use every 30 s.
+# checks and the hand-off views, and then their ECO runs side by side. A top
+# run alone reaches about 33 GB, which leaves no room for anything beside it
+# on a 48 GB machine, so the two top runs go one after the other, alone. The
+# base is timed at 960 MHz, so the runs go without CORE_PERIOD_PS, each in a
+# folder of its own and with --record. Every step runs, the target fails at
+# the end if any of them failed, and build/signoff/memory.log keeps the
+# machine's memory in use every 30 s.
 SIGNOFF_FLAGS = --record
-SIGNOFF_TOP_JOBS = 11
-SIGNOFF_TOP_ECO_JOBS = 14
+SIGNOFF_TOP_JOBS = 14
 PARTITION_LEVELS = txg_slice txg_req
 signoff_run = env -u CORE_PERIOD_PS signoff run signoff/$1.toml -j $2 $(SIGNOFF_FLAGS) --out build/signoff/$1 \
 	> build/signoff/$1.log 2>&1; status=$$?; echo "signoff: $1 ended"; tail -n 3 build/signoff/$1.log; exit $$status
@@ -152,17 +152,16 @@ signoff:
 	( while true; do echo "$$(date +%H:%M:%S) $$(free -m | awk '/Mem:/{print $$3}') MB used"; sleep 30; done ) \
 	  > build/signoff/memory.log & sampler=$$!; \
 	$(MAKE) -j 2 final views LEVEL="$(PARTITION_LEVELS)" || status=1; \
-	$(call signoff_start,txg_slice,6) slice=$$!; \
+	$(call signoff_start,txg_slice,8) slice=$$!; \
 	$(call signoff_start,txg_req,4) req=$$!; \
 	{ $(MAKE) final LEVEL=txg_top && $(MAKE) eco LEVEL="$(LEVELS)" && $(MAKE) signoff-own; } || status=1; \
 	wait $$slice || status=1; wait $$req || status=1; \
-	$(call signoff_start,txg_top,$(SIGNOFF_TOP_JOBS)) top=$$!; \
-	$(call signoff_start,txg_slice_eco,2) slice=$$!; \
-	$(call signoff_start,txg_req_eco,2) req=$$!; \
-	wait $$top || status=1; \
-	$(MAKE) measure-ir || status=1; \
+	$(call signoff_start,txg_slice_eco,9) slice=$$!; \
+	$(call signoff_start,txg_req_eco,5) req=$$!; \
 	wait $$slice || status=1; wait $$req || status=1; \
-	$(call signoff_start,txg_top_eco,$(SIGNOFF_TOP_ECO_JOBS)) top=$$!; wait $$top || status=1; \
+	$(call signoff_start,txg_top,$(SIGNOFF_TOP_JOBS)) top=$$!; wait $$top || status=1; \
+	$(MAKE) measure-ir || status=1; \
+	$(call signoff_start,txg_top_eco,$(SIGNOFF_TOP_JOBS)) top=$$!; wait $$top || status=1; \
 	$(MAKE) measure-ir-eco || status=1; \
 	kill $$sampler; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes, peak $$(sort -k2 -n build/signoff/memory.log | tail -n 1 | cut -d' ' -f2) MB in use"; \
