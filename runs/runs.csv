@@ -43,3 +43,6 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 044,ed1dd63,txg_top,route,0.0,0.0,0.0,0,0,,,hold repaired on the extracted routes only; 4930 hold cells; flat insertion 571.9 ps and skew 57.3 ps
 044,ed1dd63 with no repair after the tree,txg_top,route,0.0,0.0,0.0,0,0,,,trial: shift-mode session took 2763 hold cells instead; 4692 in all; not kept
 046,ed1dd63 with a wide rule on the trunk,txg_top,route,0.0,0.0,0.0,0,0,,,trial: slices' pins 242.1 to 250.7 ps; flat hold -7.2 ps func FF and -24.3 ps shift FF; not kept
+047,89e7a45,txg_slice,route,0.0,0.0,0.0,24,0,9010.4,52.4,make signoff from an empty build folder; the same layout as 044 bit for bit; sign-off PASS at 960 MHz and after the ECO round at 1.0 GHz
+047,89e7a45,txg_req,route,0.0,0.0,0.0,0,0,2988.8,54.1,make signoff from an empty build folder; the same layout as 044 bit for bit; sign-off PASS at 960 MHz and at 1.0 GHz (round changes nothing)
+047,89e7a45,txg_top,route,0.0,0.0,0.0,0,0,,,make signoff from an empty build folder; the same layout as 044; base sign-off stopped by the kernel at 32.5 GB; flat insertion 571.9 ps and skew 57.3 ps
