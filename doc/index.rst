@@ -19,8 +19,13 @@ built in ASAP7. These documents describe it.
      - units, parameters, floorplan, clocking, budgets, scan and the 1.0 GHz
        revision
    * - `Integration notes <integration.html>`_
-     - instantiation, clocks and resets, supply, hand-off views and port
-       timing for the chip
+     - revisions, instantiation, clocks and resets, pins, power, port
+       timing, scan, hand-off views and known misses, for the chip
    * - `Design review <design_review.html>`_
      - findings of the plan's review, their fixes and the tests that cover
        them
+   * - `Verification <verification.html>`_
+     - the testbench, its runs and checks, coverage and the surviving mutants
+   * - `Release 1.0 <release_1.0.html>`_
+     - what release 1.0 delivers, the verdict of each configuration and the
+       items still open

@@ -48,15 +48,103 @@ request partition, and bits 62 to 15 to slices 0 to 3, 12 bits each, all on
 synchronized resets are driven straight from ``core_rst_n`` and
 ``apb_rst_n``, so the test controller controls them from the reset ports.
 
+Revisions
+---------
+
+The block comes in two revisions, built from one frozen netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - revision
+     - ``core_clk``
+     - use
+   * - base
+     - 960 MHz
+     - with the link controller's current stepping, which ships at 960 MHz
+   * - 1.0 GHz
+     - 1.0 GHz
+     - with the link controller's next stepping. It is the base's routed
+       layout after one timing ECO round at each level, with the same
+       netlist function, pins and clock tree.
+
+The two revisions have the same outline, pins, power grid and scan chains,
+so you can exchange them in a floorplan without change.
+
 Clocks
 ------
 
-``core_clk`` enters at the southwest corner and runs at 960 MHz in the base
-revision and 1.0 GHz in the later one. It must be the same clock that the link
-controller, the descriptor source and the transmit pipeline use for their
-interfaces with the block. ``apb_clk`` runs at 100 MHz and has no phase
-relation to ``core_clk``. Both clocks must run whenever either reset is
-asserted.
+``core_clk`` enters at the southwest corner, on the south edge 6 um from the
+west edge. It must be the same clock that the link controller, the descriptor
+source and the transmit pipeline use for their interfaces with the block.
+``apb_clk`` runs at 100 MHz and has no phase relation to ``core_clk``. Both
+clocks must run whenever either reset is asserted. In scan shift both clocks
+run at 100 MHz.
+
+Inside the block the clock runs along a trunk in the channels to each
+partition's clock pin, and from there through the partition's own tree. The
+table gives the late arrival at SS in the functional mode, from the
+``core_clk`` pin, for the first clock cell inside each partition (the trunk)
+and for the partition's latest register or SRAM, and the spread of the
+partition's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - partition
+     - trunk, SS
+     - latest sink, SS
+     - register spread, SS
+     - trunk, FF
+     - latest sink, FF
+     - register spread, FF
+   * - ``u_req``
+     - 365.0 ps
+     - 561.8 ps
+     - 17.2 ps
+     - 253.3 ps
+     - 384.8 ps
+     - 15.1 ps
+   * - ``u_slice0``
+     - 310.4 ps
+     - 565.8 ps
+     - 34.3 ps
+     - 216.8 ps
+     - 382.8 ps
+     - 21.1 ps
+   * - ``u_slice1``
+     - 294.8 ps
+     - 553.3 ps
+     - 34.3 ps
+     - 228.3 ps
+     - 396.5 ps
+     - 21.1 ps
+   * - ``u_slice2``
+     - 316.4 ps
+     - 571.9 ps
+     - 34.3 ps
+     - 222.3 ps
+     - 388.3 ps
+     - 21.1 ps
+   * - ``u_slice3``
+     - 294.4 ps
+     - 552.9 ps
+     - 34.3 ps
+     - 228.0 ps
+     - 396.1 ps
+     - 21.1 ps
+
+The figures are the same in both revisions and in both modes, because the
+ECO rounds change no clock tree cell (``make measure-flat`` and
+``make measure-flat-eco``, runs/047).
+
+The latest sink of the block is reached at 571.9 ps at SS (396.5 ps at FF), within the 595 ps
+insertion limit, and the registers of the whole block spread over 57.3 ps at SS (30.8 ps at FF),
+within the 100 ps skew limit. The SRAMs are clocked about 45 ps ahead of
+their registers, to give their inputs hold margin, and are not counted in
+that spread. Counted with the registers, the spread is 108.4 ps at SS and 56.9 ps at FF, which is over the 100 ps limit at SS if the limit is read to cover the SRAMs.
 
 Resets
 ------
@@ -136,44 +224,92 @@ Supply and pin landing
 ----------------------
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are its M7
-straps, and your grid lands on them with vias from M8. The block uses M1 to M7,
-so the chip routes over it on M8 and M9 only. Its static IR drop of 3% counts
-from the M7 straps, and the drop of the chip's grid down to them comes on top.
+straps, and your grid lands on them with vias from M8. The block uses M1 to
+M7, so the chip routes over it on M8 and M9 only.
 
-The block's die is 727.9 x 364.0 um. The signal pins sit on M4 and M6 on the
-west and east edges and on M5 and M7 on the south edge, and ``core_clk`` is at
-the southwest corner. The LEF view gives the outline and the pin
-positions.
-
-Hand-off views
---------------
-
-``make handoff`` builds the views of both revisions from the signed-off
-databases and writes them to ``build/handoff/base/`` (960 MHz) and
-``build/handoff/eco/`` (1.0 GHz). Each folder contains these files.
+The block's die is 740.88 x 370.44 um. Every signal pin is on an edge, as
+the LEF view places it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 40 14 14 32
 
-   * - file
-     - content
-   * - ``txg_top.gds``
-     - layout, with the partitions merged in
-   * - ``txg_top.lef``
-     - abstract with pins, blockages and the M7 supply straps
-   * - ``txg_top.ss.lib``, ``txg_top.tt.lib``, ``txg_top.ff.lib``
-     - timing views in the functional mode, one for each corner
-   * - ``txg_top.v``, ``txg_req.v``, ``txg_slice.v``
-     - netlists of the top and of the partitions
-   * - ``txg_top.spef``, ``txg_req.spef``, ``txg_slice.spef``
-     - parasitics of each level (the kit has one extraction corner, and the
-       four slices share one layout)
-   * - ``txg_top.func.sdc``, ``txg_top.shift.sdc``
-     - constraints of the functional and the scan shift mode
+   * - pins
+     - edge
+     - layer
+     - count
+   * - ``h2d_*``
+     - west
+     - M4
+     - 526
+   * - ``d2h_*``
+     - west
+     - M4
+     - 60
+   * - ``tx_*``
+     - east
+     - M4
+     - 583
+   * - ``desc_*``
+     - south
+     - M5
+     - 130
+   * - ``apb_*``, ``apb_clk``, ``apb_rst_n``
+     - south
+     - M5
+     - 83
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 128
+   * - ``core_clk`` (at x = 6.0 um), ``core_rst_n``
+     - south
+     - M5
+     - 2
 
-For flat timing across the block, read the netlists with the SPEF of each
-level at its instance path (``u_req``, ``u_slice0`` to ``u_slice3``).
+Power and IR drop
+-----------------
+
+The static IR drop is at most 3% per rail. The block shares it out between
+its levels, because their drops add: 1.5% inside each partition, from its M6
+straps down, and 1.5% on the top's grid, from its M7 straps to the
+partitions' straps. The drop of your grid down to the block's M7 straps comes
+on top of the 3%. The power below is that of the throughput workload of the
+testbench, at TT with the SRAMs at their specified power, as the sign-off
+command computes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 23 23
+
+   * - level
+     - power, base
+     - power, 1.0 GHz
+     - IR drop, base
+     - IR drop, 1.0 GHz
+   * - ``txg_slice`` (each)
+     - 72.05 mW
+     - 73.84 mW
+     - 1.30% of its 1.5%
+     - 1.35% of its 1.5%
+   * - ``txg_req``
+     - 35.77 mW
+     - 36.52 mW
+     - 1.03% of its 1.5%
+     - 1.07% of its 1.5%
+   * - ``txg_top``, whole block
+     - 345.4 mW
+     - 354.4 mW
+     - top grid 0.227% under the partitions and 0.831% at its own cells,
+       of its 1.5%
+     - top grid 0.232% under the partitions and 0.865% at its own cells, of its 1.5%
+
+The SRAMs count at their specified power (5 mW for the 256x128, 4 mW for
+each 64x256 and 3 mW for each 256x64), so the figures are estimates. The
+top grid's figures come from ``make measure-ir``, which spreads each
+partition's power over its straps; see Known misses for the sign-off
+check's own reading. The base's top figure is that of its last whole run
+(runs/046, the same layout).
 
 Port timing
 -----------
@@ -219,3 +355,115 @@ request partition, which sits beside the west edge, and the others are in the
 top next to their edge. ``d2h_crd_rtn`` and ``tx_tready`` are registered inside
 the block before they are used. The reset ports are asynchronous, and
 ``scan_en`` and ``test_mode`` are static in the functional mode.
+
+In the scan shift mode every scan port has 30% of the 10 ns shift period in
+each direction, counted from the mean arrival at the block's own scan
+registers of the port's clock: ``scan_in[0]`` and ``scan_out[0]`` on
+``apb_clk``, the others on ``core_clk``. The reset ports have 30% of the
+shift period too, since ``test_mode`` takes the resets straight from them.
+
+The port budgets count from a register at the mean clock arrival, and the
+constraints written for the hand-off name that register for each port
+(``-reference_pin``). The register is chosen with one corner loaded. A
+session with several corners loaded can choose another one, whose arrival
+differs by up to about 70 ps, and then reports a different slack on the
+port paths.
+
+Scan and test
+-------------
+
+Every flop except the reset synchronizers is a scan flop, and each chain
+shifts on one clock. Hold ``scan_en`` and ``test_mode`` at 0 in functional
+operation. For a scan load or unload, drive ``scan_en`` and ``test_mode`` to
+1, run both clocks at 100 MHz or slower, and shift each chain from its
+``scan_in`` bit to its ``scan_out`` bit. ``scan_en`` also opens every clock
+gate. In ``test_mode`` the synchronized resets follow the reset ports
+directly, so the tester controls them from ``core_rst_n`` and ``apb_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 16 32
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - level
+     - clock
+     - flops in a chain
+   * - 0
+     - top, APB side
+     - ``apb_clk``
+     - at most 1,100
+   * - 7 to 1
+     - top
+     - ``core_clk``
+     - at most 1,100
+   * - 14 to 8
+     - request partition
+     - ``core_clk``
+     - at most 1,100
+   * - 62 to 15
+     - slices 0 to 3, 12 bits each
+     - ``core_clk``
+     - at most 1,100
+
+The chains invert, because the scan flop has an inverting output. Each chain
+is shifted end to end in simulation on the final netlists, for both
+revisions.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both revisions and writes them to
+``build/handoff/base/LEVEL/`` (960 MHz) and ``build/handoff/eco/LEVEL/``
+(1.0 GHz), for ``txg_top``, ``txg_req`` and ``txg_slice``. It needs the
+routed levels and the ECO rounds (``make final views`` and ``make eco``, or
+``make signoff``), and fails if a view is missing. ``build/handoff/MANIFEST.txt``
+lists each file with its size and SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout, with the partitions and the SRAM abstracts merged in at the
+       top
+   * - ``LEVEL.lef``
+     - abstract with pins, blockages and the supply straps
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing views of the functional mode, one for each corner, each
+       written in a session of its own
+   * - ``LEVEL.v``
+     - routed netlist
+   * - ``LEVEL.ss.spef``, ``LEVEL.tt.spef``, ``LEVEL.ff.spef``
+     - parasitics of each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, evaluated on the routed tree, with the
+       revision's period written out
+
+For flat timing across the block, read the three netlists with the SPEF of
+each level at its instance path (``u_req``, ``u_slice0`` to ``u_slice3``),
+one corner in each session.
+
+Known misses
+------------
+
+- The sign-off command's IR check at the top loads each partition's whole
+  current at the column of its centre node and reads 2.82% on VDD and 3.13%
+  on VSS there, against the top's 1.5% share. With each partition's power
+  spread over its straps, the top's grid drops at most 0.227% under the
+  partitions and 0.831% at its own cells (``make measure-ir``).
+- The SRAMs are clocked about 45 ps ahead of their registers. Counted with
+  the registers, the spread is 108.4 ps at SS.
+- Four of 40 link seeds other than the testbench's default still give idle
+  cycles in the throughput workload, so full rate is shown for the default
+  traffic only.
+- The sign-off DRC of the top covers 570 of its 2,850 windows.
+- The port budgets count from a register at the mean clock arrival, which
+  the timer picks when it reads the constraints. With several corners
+  loaded it picked a register 68.6 ps from the one-corner choice
+  (runs/047), and a flat session in the layout tool gave a worst FF hold of
+  -4.3 ps (``u_tx_out.port_beat[77]`` to ``tx_tdata[77]``) where the flat
+  timing in OpenSTA gives +8.9 ps (runs/048). Judge the port paths with the
+  hand-off constraints, which name the register, one corner at a time.
+
