@@ -114,12 +114,16 @@ early: place
 # Partitions come first, because the top's levels check reads their runs. The
 # partitions' base runs go beside the top's layout, the ECO rounds, the own
 # checks and the hand-off views, and then their ECO runs side by side. A top
-# run alone reaches about 33 GB, which leaves no room for anything beside it
-# on a 48 GB machine, so the two top runs go one after the other, alone. The
+# run alone reached 39 to 41 GB in use (runs/049), which leaves no room for
+# anything beside it on a 48 GB machine, so the two top runs go one after
+# the other, alone. Four partition runs together reached 43 GB, so the ECO
+# runs wait for the own checks rather than start beside the base runs. The
 # base is timed at 960 MHz, so the runs go without CORE_PERIOD_PS, each in a
-# folder of its own and with --record. Every step runs, the target fails at
-# the end if any of them failed, and build/signoff/memory.log keeps the
-# machine's memory in use every 30 s.
+# folder of its own and with --record (SIGNOFF_FLAGS=--release for the
+# release runs). The build folder needs about 45 GB of free disk, 13 GB of
+# it for each top run's folder. Every step runs, the target fails at the end
+# if any of them failed, and build/signoff/memory.log keeps the machine's
+# memory in use and the free disk every 30 s.
 SIGNOFF_FLAGS = --record
 SIGNOFF_TOP_JOBS = 14
 PARTITION_LEVELS = txg_slice txg_req
@@ -149,7 +153,7 @@ signoff-own:
 
 signoff:
 	@status=0; started=$$(date +%s); mkdir -p build/signoff; \
-	( while true; do echo "$$(date +%H:%M:%S) $$(free -m | awk '/Mem:/{print $$3}') MB used"; sleep 30; done ) \
+	( while true; do echo "$$(date +%H:%M:%S) $$(free -m | awk '/Mem:/{print $$3}') MB used, $$(df -BG --output=avail build/. | tail -n 1 | tr -d ' ') free"; sleep 30; done ) \
 	  > build/signoff/memory.log & sampler=$$!; \
 	$(MAKE) -j 2 final views LEVEL="$(PARTITION_LEVELS)" || status=1; \
 	$(call signoff_start,txg_slice,8) slice=$$!; \
