@@ -308,8 +308,8 @@ The SRAMs count at their specified power (5 mW for the 256x128, 4 mW for
 each 64x256 and 3 mW for each 256x64), so the figures are estimates. The
 top grid's figures come from ``make measure-ir``, which spreads each
 partition's power over its straps; see Known misses for the sign-off
-check's own reading. The base's top figure is that of its last whole run
-(runs/046, the same layout).
+check's own reading. The base's top figure is that of its release run
+(runs/049), the revision's that of its run in runs/047.
 
 Port timing
 -----------
