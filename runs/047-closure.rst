@@ -146,7 +146,7 @@ step                               time           result
 =================================  =============  ===============================
 partitions' layouts and views      01:48 - 01:57  built
 top layout, ECO rounds             01:57 - 02:05  built, every round equivalent
-own checks, flat timing, hand-off  02:05 - 03:05  all pass, 68 views listed
+own checks, flat timing, hand-off  02:05 - 03:05  all pass, 66 views listed
 ``txg_slice``, 6 cores             01:57 - 02:52  SIGNOFF PASS
 ``txg_req``, 4 cores               01:57 - 02:57  SIGNOFF PASS
 ``txg_top``, 11 cores              03:05 - 04:09  stopped by the kernel

@@ -46,3 +46,6 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 047,89e7a45,txg_slice,route,0.0,0.0,0.0,24,0,9010.4,52.4,make signoff from an empty build folder; the same layout as 044 bit for bit; sign-off PASS at 960 MHz and after the ECO round at 1.0 GHz
 047,89e7a45,txg_req,route,0.0,0.0,0.0,0,0,2988.8,54.1,make signoff from an empty build folder; the same layout as 044 bit for bit; sign-off PASS at 960 MHz and at 1.0 GHz (round changes nothing)
 047,89e7a45,txg_top,route,0.0,0.0,0.0,0,0,,,make signoff from an empty build folder; the same layout as 044; base sign-off stopped by the kernel at 32.5 GB; flat insertion 571.9 ps and skew 57.3 ps
+050,f60d968,txg_slice,route,0.0,0.0,0.0,24,0,9010.4,52.4,make signoff as one command from an empty build folder; the layout of 047 (hand-off views equal but for GDS header dates); sign-off PASS at 960 MHz and at 1.0 GHz
+050,f60d968,txg_req,route,0.0,0.0,0.0,0,0,2988.8,54.1,make signoff as one command from an empty build folder; the layout of 047 (hand-off views equal but for GDS header dates); sign-off PASS at 960 MHz and at 1.0 GHz
+050,f60d968,txg_top,route,0.0,0.0,0.0,0,0,,,make signoff as one command from an empty build folder; the layout of 047 (hand-off views equal but for GDS header dates); sign-off OPEN on the ir tool item only at 960 MHz and at 1.0 GHz
