@@ -79,8 +79,9 @@ Clocks
 west edge. It must be the same clock that the link controller, the descriptor
 source and the transmit pipeline use for their interfaces with the block.
 ``apb_clk`` runs at 100 MHz and has no phase relation to ``core_clk``. Both
-clocks must run whenever either reset is asserted. In scan shift both clocks
-run at 100 MHz.
+clocks must run whenever either reset is asserted. Outside a reset either
+clock may stop, but not during an APB access. In scan shift both clocks run
+at 100 MHz.
 
 Inside the block the clock runs along a trunk in the channels to each
 partition's clock pin, and from there through the partition's own tree. The
@@ -204,10 +205,10 @@ Descriptors
 -----------
 
 The descriptor port is shared by all 16 queues. When a descriptor is to be
-stored in a queue whose FIFO is full, the block takes two more descriptors and
-then holds ``desc_ready`` low for every queue until that FIFO drains
-(*Interface and registers*, section Descriptors). A queue whose packets are
-slow to read can therefore hold up the descriptors of every other queue.
+stored in a queue whose FIFO is full, the block takes it and one more
+descriptor and then holds ``desc_ready`` low for every queue until that FIFO
+drains (*Interface and registers*, section Descriptors). A queue whose packets
+are slow to read can therefore hold up the descriptors of every other queue.
 
 Engine number
 -------------

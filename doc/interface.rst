@@ -92,18 +92,23 @@ dest           79:76      stream destination
 
 All other bits are reserved and ignored. A buffer covers
 ``lines = (address[5:0] + length + 63) div 64`` lines when its length is not
-zero.
+zero. A buffer must end below 2^46.
 
 The engine takes a descriptor when ``desc_valid`` and ``desc_ready`` are both
-high. ``desc_ready`` is low while the core domain is in reset, while the
-engine checks or writes a descriptor already taken (so at most one
-descriptor is taken every two cycles), and while its two-entry input stage is
-full. A descriptor that is to be stored in a full FIFO waits at the head of
-that stage, so the port takes exactly two more descriptors (of any queue)
-and then stops for every queue until that queue drains. A descriptor that will be dropped (an unknown queue, or a queue
-that is discarding a dropped packet) is taken even when that FIFO is full, so
-that an over-long packet cannot block the port. Each queue stores at most
-D + 1 descriptors, a zero-length end-of-packet descriptor included.
+high. ``desc_ready`` is low while the core domain is in reset and while the
+two-entry input stage is full. The stage passes at most one descriptor every
+two cycles, so the port takes at most floor(N / 2) + 1 descriptors in any N
+consecutive cycles.
+
+A queue's FIFO is full when it stores D + 1 descriptors, a zero-length
+end-of-packet descriptor included. A descriptor that is to be stored in a full
+FIFO waits at the head of the input stage, so the port takes it and one more
+descriptor (of any queue) and then stops for every queue until that queue
+drains. A descriptor that will be dropped (for an unknown queue, for a queue
+that is discarding a dropped packet, or one that follows D + 1 stored
+descriptors of an open packet) is taken even when that FIFO is full, so that
+an over-long packet cannot block the port. Every other descriptor waits while
+its FIFO is full, the one that makes its packet too long in lines included.
 
 The engine counts, for each queue, the descriptors and the lines of the packet
 that is still open (its end-of-packet descriptor has not arrived):
@@ -157,7 +162,8 @@ Retries. A response with ``h2d_retry`` high says that the host lost the line
 to a concurrent snoop. Its data is ignored. The engine reissues the same tag to
 the same address; a reissue goes ahead of new lines and uses a credit like any
 request. ``RETRIES`` counts the retries taken. The link sends a retry only for
-a read that is outstanding. Later lines of the same queue wait in their slots
+a read that is outstanding. After a retry the link sends no response for that
+tag until its reissue. Later lines of the same queue wait in their slots
 until the retried line arrives, so the queue's byte order holds.
 
 Where requests meet on one resource, the outcome is fixed:
@@ -202,8 +208,9 @@ of the packet.
 
 Latency. When the engine has no other work and ``tx_tready`` is high, the
 first beat of a packet is on ``tx_*`` (``tx_tvalid`` high) at most 12 cycles
-after the cycle in which its first line is on ``h2d_*``, provided that every
-request of the packet was sent before that line arrives.
+after the cycle in which the last line that its first beat needs is on
+``h2d_*``, provided that every request of the packet was sent before that line
+arrives.
 
 Throughput. The engine sustains one line in and one beat out per cycle:
 61.44 GB/s at 960 MHz and 64 GB/s at 1.0 GHz. Full rate needs all of these:
@@ -224,8 +231,8 @@ Registers
 The register file is in the core domain and is reached from ``apb_clk``
 through a request/acknowledge crossing. An access takes several wait states
 (``apb_pready`` low) and ends within 10 ``apb_clk`` cycles. Addresses not in the
-table, and writes to read-only registers other than counters, end with
-``apb_pslverr`` and change nothing; their read data is zero.
+table, and writes to read-only (RO) registers, end with ``apb_pslverr`` and
+change nothing; their read data is zero.
 
 ===========  =============  ======  ==========================================
 address      name           access  fields
@@ -234,26 +241,27 @@ address      name           access  fields
 0x004        ENGINE         RW      [1:0] engine number
 0x008        STATUS         RO      [0] IDLE; [26:16] D2H credit count
 0x00C        ID             RO      [7:0] Q; [15:8] R; [23:16] D
-0x010        DROP_QUEUE     RC      [15:0] descriptors for an unknown queue
-0x014        DROP_LONG      RC      [15:0] packets over R lines or D + 1
+0x010        DROP_QUEUE     WC      [15:0] descriptors for an unknown queue
+0x014        DROP_LONG      WC      [15:0] packets over R lines or D + 1
                                     descriptors
-0x018        DROP_EMPTY     RC      [15:0] zero-length descriptors without
+0x018        DROP_EMPTY     WC      [15:0] zero-length descriptors without
                                     end of packet, and empty packets
-0x01C        DROP_ENGINE    RC      [15:0] responses for another engine
-0x020        DROP_STRAY     RC      [15:0] data for a slot with no read
-0x024        RETRIES        RC      [15:0] retries taken
-0x028        PACKETS        RC      [15:0] packets sent (tx_tlast taken)
+0x01C        DROP_ENGINE    WC      [15:0] responses for another engine
+0x020        DROP_STRAY     WC      [15:0] data for a slot with no read
+0x024        RETRIES        WC      [15:0] retries taken
+0x028        PACKETS        WC      [15:0] packets sent (tx_tlast taken)
 ===========  =============  ======  ==========================================
 
-All fields reset to zero. Counters (RC) saturate at 0xFFFF, and any write to
-a counter clears it. An event and a clearing write in the same cycle leave the
-counter at zero.
+All fields reset to zero. Bits that the table does not name read as zero,
+and writes to them are ignored. Counters (WC) saturate at 0xFFFF, and a write
+of any data to a counter clears it. A read leaves a counter unchanged. An
+event and a clearing write in the same cycle leave the counter at zero.
 
 ``CTRL.ENABLE`` lets the engine start reading new packets. Clearing it stops
 new packets from starting; packets already started finish, retries are still
 reissued, and descriptors are still taken and stored. ``STATUS.IDLE`` is one
-when no packet has been started and not finished, which means that every slot
-is free and no read or retry is outstanding.
+when every slot is free and no read or retry is outstanding. Beats of a packet
+can still wait for ``tx_tready`` then.
 
 ``ENGINE`` can be written only while ``CTRL.ENABLE`` is zero and
 ``STATUS.IDLE`` is one. A write at any other time ends with ``apb_pslverr``

@@ -65,7 +65,8 @@ Behaviour modelled:
 - The link answers any open read, in any order, with data or, within the
   retry budget, with a retry. A retry leaves the read pending at the engine,
   which reissues the same tag from its address table, in any order among
-  pending tags.
+  pending tags. After a retry the link sends no response for that tag until
+  its reissue.
 - The slice sends the head line of a queue when it is valid. The slot is
   released to the request partition by a separate message.
 - Responses from the other engine of the NIC arrive at any time.

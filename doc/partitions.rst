@@ -16,8 +16,8 @@ Request partition
 plain valid/ready handshake. ``desc_ready`` is a flip-flop output. It is low
 for a cycle after each descriptor taken, and it stays low while the
 descriptor at the pins is to be stored in a full FIFO. That descriptor waits
-at the head of the top's stage, which then takes two more descriptors from the
-port and stops.
+at the head of the top's stage, so the port takes it and one more descriptor
+and then stops.
 
 ``d2h_*`` goes straight to the top's ports. ``d2h_tag[11:10]`` is
 ``cfg_engine``. ``d2h_crd_rtn`` comes straight from its port, so the

@@ -22,8 +22,8 @@ A packet moves through the engine as follows.
 
 #. A descriptor enters on the south edge, passes the top's two-entry skid
    stage and is written into its queue's FIFO in ``txg_req``. A descriptor
-   for a full FIFO waits at the head of the stage. The port takes two more
-   descriptors and then stops for every queue until that FIFO drains.
+   for a full FIFO waits at the head of the stage. The port takes it and one
+   more descriptor and then stops for every queue until that FIFO drains.
 #. Once a queue holds a whole packet (its end-of-packet descriptor is stored),
    the line-request generator splits the packet's buffers into 64-byte line
    reads. For each line it writes the address into the address table, sends
@@ -238,7 +238,7 @@ uncertainty of 31.25 ps is kept for both revisions.
    * - clock skew, flat
      - 100 ps
      - 100 ps
-   * - head line to first beat
+   * - last line of the first beat to first beat
      - 12 cycles
      - 12 cycles
 
@@ -330,9 +330,9 @@ routes. The global routes' estimate puts the top's register tree about 45 ps
 late against the partitions' clock pins, and a repair on it delays every
 stream output of the east slices for nothing (runs/044).
 
-Head-line latency. A returned head line must reach the stream within 12
-cycles when nothing else is in the way. The stages count from the cycle in
-which the line is on ``h2d_*``.
+Head-line latency. The last line that a packet's first beat needs must reach
+the stream within 12 cycles when nothing else is in the way. The stages count
+from the cycle in which that line is on ``h2d_*``.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +369,8 @@ which the line is on ``h2d_*``.
      - 1
      - 12
 
-A slice offers a packet before it is complete, so waiting for the last line
-never adds to this figure.
+A slice offers a packet before it is complete, so waiting for the packet's
+last line never adds to this figure.
 
 Floorplan
 ---------
