@@ -31,18 +31,18 @@ set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 # H2D input register, and on an east slice from the west slice's stream skid
 # through this slice to the stream buffers in the east strip. The launch gets
 # 30% and the capture, a register at the far pins, 25%, which leaves 45% less
-# the setup uncertainty for the 231 um of buffered wire. The single wire back
-# carries the arbiter's ready from a flip-flop in the east strip, 15% away,
-# to the west slice's skid, which keeps 35% for the clock gates of its
-# 1,160 flip-flops.
+# the setup uncertainty for the 231 um of buffered wire. The two wires back
+# carry the arbiter's ready and early-start flag from flip-flops in the east
+# strip, 15% away, to the west slice's skid, which keeps 35% for the clock
+# gates of its 1,160 flip-flops, and to its scheduler's flag register.
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports thru_in_fwd*]
 set_input_delay {*}$outside -min 0.0 [get_ports thru_in_fwd*]
 set_output_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports thru_out_fwd*]
 set_output_delay {*}$outside -min 0.0 [get_ports thru_out_fwd*]
-set_input_delay {*}$outside -max [expr {0.15 * $core_period}] [get_ports thru_in_back]
-set_input_delay {*}$outside -min 0.0 [get_ports thru_in_back]
-set_output_delay {*}$outside -max [expr {0.35 * $core_period}] [get_ports thru_out_back]
-set_output_delay {*}$outside -min 0.0 [get_ports thru_out_back]
+set_input_delay {*}$outside -max [expr {0.15 * $core_period}] [get_ports thru_in_back*]
+set_input_delay {*}$outside -min 0.0 [get_ports thru_in_back*]
+set_output_delay {*}$outside -max [expr {0.35 * $core_period}] [get_ports thru_out_back*]
+set_output_delay {*}$outside -min 0.0 [get_ports thru_out_back*]
 
 # H2D data
 # An east slice takes its bus from the west slice's feedthrough, so the 30%
@@ -54,12 +54,13 @@ set_input_delay {*}$outside -min 0.0 $h2d_inputs
 
 # Stream
 # A west slice's stream enters the east slice's feedthrough, which counts 30%
-# for it, so the skid's flip-flops keep 30% to these pins. Its ready comes back
-# through the east slice after 15% and 50%, and the skid keeps 35%. An east
-# slice's stream and ready travel only about 20 um to and from the east strip.
+# for it, so the skid's flip-flops keep 30% to these pins. Its ready and
+# early-start flag come back through the east slice after 15% and 50%, and
+# the skid and the flag register keep 35%. An east slice's stream and ready
+# travel only about 20 um to and from the east strip.
 set stream_outputs [get_ports {tx_tvalid tx_tdata* tx_tkeep* tx_tlast tx_tdest* tx_complete}]
-set_input_delay {*}$outside -max [expr {0.65 * $core_period}] [get_ports tx_tready]
-set_input_delay {*}$outside -min 0.0 [get_ports tx_tready]
+set_input_delay {*}$outside -max [expr {0.65 * $core_period}] [get_ports {tx_tready tx_incomplete_ok}]
+set_input_delay {*}$outside -min 0.0 [get_ports {tx_tready tx_incomplete_ok}]
 set_output_delay {*}$outside -max [expr {0.70 * $core_period}] $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 

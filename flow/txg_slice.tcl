@@ -58,7 +58,7 @@ set pin_bands {
   {west 14.4 0 2 {h2d_valid h2d_data h2d_slot}}
   {east 14.4 0 2 {thru_out_fwd}}
   {west 14.4 1 2 {thru_in_fwd thru_out_back}}
-  {east 14.4 1 2 {tx_tvalid tx_tdata tx_tkeep tx_tlast tx_tdest tx_complete tx_tready thru_in_back}}
+  {east 14.4 1 2 {tx_tvalid tx_tdata tx_tkeep tx_tlast tx_tdest tx_complete tx_tready tx_incomplete_ok thru_in_back}}
 }
 set pin_spots {
   {core_clk west 84.0 M6}

@@ -39,12 +39,13 @@ module txg_slice
   output logic                   tx_tlast,
   output logic [DEST_BITS-1:0]   tx_tdest,
   output logic                   tx_complete,
+  input  logic                   tx_incomplete_ok,
 
   // feedthrough, west edge to east edge and back
   input  logic [THRU_BITS-1:0]   thru_in_fwd,
   output logic [THRU_BITS-1:0]   thru_out_fwd,
-  input  logic                   thru_in_back,
-  output logic                   thru_out_back,
+  input  logic [1:0]             thru_in_back,
+  output logic [1:0]             thru_out_back,
 
   // status
   output logic                   cfg_stray
@@ -181,20 +182,21 @@ module txg_slice
   txg_slice_sched #(
     .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
   ) u_sched (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .slot_valid   (slot_valid),
-    .slot_eop     (slot_eop),
-    .head         (head),
-    .head_valid   (head_valid),
-    .eop_one      (eop_one),
-    .eop_two      (eop_two),
-    .packet_end   (packet_end),
-    .cur_valid    (cur_valid),
-    .cur_queue    (cur_queue),
-    .next_valid   (next_valid),
-    .next_queue   (next_queue),
-    .cur_complete (cur_complete)
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .slot_valid    (slot_valid),
+    .slot_eop      (slot_eop),
+    .head          (head),
+    .head_valid    (head_valid),
+    .eop_one       (eop_one),
+    .eop_two       (eop_two),
+    .packet_end    (packet_end),
+    .incomplete_ok (tx_incomplete_ok),
+    .cur_valid     (cur_valid),
+    .cur_queue     (cur_queue),
+    .next_valid    (next_valid),
+    .next_queue    (next_queue),
+    .cur_complete  (cur_complete)
   );
 
   txg_slice_framer u_framer (

@@ -22,6 +22,9 @@ module txg_slice_sched
   // framed packet ends
   input  logic                          packet_end,
 
+  // the top would start a packet before its lines have all arrived
+  input  logic                          incomplete_ok,
+
   // framed and next packet
   output logic                          cur_valid,
   output logic [QUEUES-1:0]             cur_queue,
@@ -58,6 +61,11 @@ module txg_slice_sched
   logic [3:0][QUEUES-1:0]                request_first;
   logic [QUEUES-1:0]                     chosen;
   logic                                  chosen_valid;
+  logic                                  chosen_complete;
+  logic                                  next_complete;
+  logic                                  next_start;
+  logic                                  early;
+  logic [QUEUES-1:0]                     offered;
   logic [QUEUES-1:0]                     last;
 
   // find complete runs
@@ -160,6 +168,21 @@ module txg_slice_sched
     end
   end
 
+  // A packet may start before all its lines have arrived only while the
+  // top's flag allows it: a started packet holds the slice's stream until
+  // its last beat, so an early start would hide a packet of another queue
+  // that completes behind it. The flag comes from another partition and is
+  // registered first.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      early <= 1'b0;
+    end else begin
+      early <= incomplete_ok;
+    end
+  end
+
+  assign offered = legal & (complete | {QUEUES{early}});
+
   // pick round robin, complete first
   always_comb begin
     above = '0;
@@ -173,8 +196,8 @@ module txg_slice_sched
   // any after the last choice, any.
   assign request_class[0] = legal & complete & above;
   assign request_class[1] = legal & complete;
-  assign request_class[2] = legal & above;
-  assign request_class[3] = legal;
+  assign request_class[2] = offered & above;
+  assign request_class[3] = offered;
 
   always_comb begin
     request_first = '0;
@@ -200,37 +223,46 @@ module txg_slice_sched
     end
   end
 
-  assign chosen_valid = legal != '0;
+  assign chosen_valid    = offered != '0;
+  assign chosen_complete = request_class[1] != '0;
+  assign next_start      = next_complete || early;
 
   // The packet to follow is chosen again every cycle until the framed one
   // ends, so that a packet that completes in the meantime goes ahead of an
   // incomplete one chosen earlier. The pointer moves when a packet starts.
+  // A packet to follow that may no longer start leaves the slice unframed
+  // for a cycle, in which the read may fall in any bank, and the choice is
+  // made again from the queues' heads.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cur_valid  <= 1'b0;
-      cur_queue  <= '0;
-      next_valid <= 1'b0;
-      next_queue <= '0;
-      past_fresh <= 1'b0;
-      last       <= QUEUES'(1) << (QUEUES - 1);
+      cur_valid     <= 1'b0;
+      cur_queue     <= '0;
+      next_valid    <= 1'b0;
+      next_queue    <= '0;
+      next_complete <= 1'b0;
+      past_fresh    <= 1'b0;
+      last          <= QUEUES'(1) << (QUEUES - 1);
     end else begin
       past_fresh <= cur_valid && !packet_end;
       if (!cur_valid || packet_end) begin
         if (next_valid) begin
-          cur_valid  <= 1'b1;
+          cur_valid  <= next_start;
           cur_queue  <= next_queue;
           next_valid <= 1'b0;
-          last       <= next_queue;
+          if (next_start) begin
+            last <= next_queue;
+          end
         end else begin
-          cur_valid  <= chosen_valid;
-          cur_queue  <= chosen;
+          cur_valid <= chosen_valid;
+          cur_queue <= chosen;
           if (chosen_valid) begin
             last <= chosen;
           end
         end
       end else begin
-        next_valid <= chosen_valid;
-        next_queue <= chosen;
+        next_valid    <= chosen_valid;
+        next_queue    <= chosen;
+        next_complete <= chosen_complete;
       end
     end
   end

@@ -122,10 +122,12 @@ module txg_top
   logic [SLICES-1:0]                slice_tlast;
   logic [SLICES-1:0][DEST_BITS-1:0] slice_tdest;
   logic [SLICES-1:0]                slice_complete;
+  logic [SLICES-1:0]                slice_incomplete_ok;
 
   // streams at the east strip and their readies
   logic [SLICES-1:0][THRU_BITS-1:0] east_streams;
   logic [SLICES-1:0]                east_ready;
+  logic [SLICES-1:0]                east_incomplete_ok;
   logic                             arbiter_valid;
   logic [BEAT_BITS-1:0]             arbiter_beat;
   logic                             arbiter_ready;
@@ -136,8 +138,8 @@ module txg_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic [THRU_BITS-1:0]             north_h2d_thru;
   logic [THRU_BITS-1:0]             south_h2d_thru;
-  logic                             north_back_unused;
-  logic                             south_back_unused;
+  logic [1:0]                       north_back_unused;
+  logic [1:0]                       south_back_unused;
   logic [TOP_CHAINS-1:0]            top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -236,134 +238,138 @@ module txg_top
 
   // slice 0, northwest
   txg_slice u_slice0 (
-    .core_clk      (core_clk),
-    .core_rst_n    (slice_rst_n[0]),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in[SLICE_SCAN + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out      (scan_out[SLICE_SCAN + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .h2d_valid     (h2d_slice_valid[0]),
-    .h2d_slot      (h2d_slot),
-    .h2d_data      (h2d_line),
-    .alloc_valid   (alloc_valid[0]),
-    .alloc_slot    (alloc_slot),
-    .alloc_offset  (alloc_offset),
-    .alloc_bytes   (alloc_bytes),
-    .alloc_eop     (alloc_eop),
-    .alloc_dest    (alloc_dest),
-    .alloc_mark    (alloc_mark),
-    .free_valid    (free_valid[0]),
-    .free_queue    (free_queue[0 * LQ_BITS +: LQ_BITS]),
-    .tx_tvalid     (slice_tvalid[0]),
-    .tx_tready     (slice_tready[0]),
-    .tx_tdata      (slice_tdata[0]),
-    .tx_tkeep      (slice_tkeep[0]),
-    .tx_tlast      (slice_tlast[0]),
-    .tx_tdest      (slice_tdest[0]),
-    .tx_complete   (slice_complete[0]),
-    .thru_in_fwd   (north_h2d_bus),
-    .thru_out_fwd  (north_h2d_thru),
-    .thru_in_back  (1'b0),
-    .thru_out_back (north_back_unused),
-    .cfg_stray     (cfg_stray[0])
+    .core_clk         (core_clk),
+    .core_rst_n       (slice_rst_n[0]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[SLICE_SCAN + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out         (scan_out[SLICE_SCAN + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .h2d_valid        (h2d_slice_valid[0]),
+    .h2d_slot         (h2d_slot),
+    .h2d_data         (h2d_line),
+    .alloc_valid      (alloc_valid[0]),
+    .alloc_slot       (alloc_slot),
+    .alloc_offset     (alloc_offset),
+    .alloc_bytes      (alloc_bytes),
+    .alloc_eop        (alloc_eop),
+    .alloc_dest       (alloc_dest),
+    .alloc_mark       (alloc_mark),
+    .free_valid       (free_valid[0]),
+    .free_queue       (free_queue[0 * LQ_BITS +: LQ_BITS]),
+    .tx_tvalid        (slice_tvalid[0]),
+    .tx_tready        (slice_tready[0]),
+    .tx_tdata         (slice_tdata[0]),
+    .tx_tkeep         (slice_tkeep[0]),
+    .tx_tlast         (slice_tlast[0]),
+    .tx_tdest         (slice_tdest[0]),
+    .tx_complete      (slice_complete[0]),
+    .tx_incomplete_ok (slice_incomplete_ok[0]),
+    .thru_in_fwd      (north_h2d_bus),
+    .thru_out_fwd     (north_h2d_thru),
+    .thru_in_back     (2'b0),
+    .thru_out_back    (north_back_unused),
+    .cfg_stray        (cfg_stray[0])
   );
 
   // slice 1, northeast
   txg_slice u_slice1 (
-    .core_clk      (core_clk),
-    .core_rst_n    (slice_rst_n[1]),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in[SLICE_SCAN + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out      (scan_out[SLICE_SCAN + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .h2d_valid     (north_h2d_thru[0]),
-    .h2d_slot      (north_h2d_thru[LINE_BITS+1 +: SLOT_BITS]),
-    .h2d_data      (north_h2d_thru[1 +: LINE_BITS]),
-    .alloc_valid   (alloc_valid[1]),
-    .alloc_slot    (alloc_slot),
-    .alloc_offset  (alloc_offset),
-    .alloc_bytes   (alloc_bytes),
-    .alloc_eop     (alloc_eop),
-    .alloc_dest    (alloc_dest),
-    .alloc_mark    (alloc_mark),
-    .free_valid    (free_valid[1]),
-    .free_queue    (free_queue[1 * LQ_BITS +: LQ_BITS]),
-    .tx_tvalid     (slice_tvalid[1]),
-    .tx_tready     (slice_tready[1]),
-    .tx_tdata      (slice_tdata[1]),
-    .tx_tkeep      (slice_tkeep[1]),
-    .tx_tlast      (slice_tlast[1]),
-    .tx_tdest      (slice_tdest[1]),
-    .tx_complete   (slice_complete[1]),
-    .thru_in_fwd   (slice0_stream),
-    .thru_out_fwd  (east_streams[0]),
-    .thru_in_back  (east_ready[0]),
-    .thru_out_back (slice_tready[0]),
-    .cfg_stray     (cfg_stray[1])
+    .core_clk         (core_clk),
+    .core_rst_n       (slice_rst_n[1]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[SLICE_SCAN + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out         (scan_out[SLICE_SCAN + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .h2d_valid        (north_h2d_thru[0]),
+    .h2d_slot         (north_h2d_thru[LINE_BITS+1 +: SLOT_BITS]),
+    .h2d_data         (north_h2d_thru[1 +: LINE_BITS]),
+    .alloc_valid      (alloc_valid[1]),
+    .alloc_slot       (alloc_slot),
+    .alloc_offset     (alloc_offset),
+    .alloc_bytes      (alloc_bytes),
+    .alloc_eop        (alloc_eop),
+    .alloc_dest       (alloc_dest),
+    .alloc_mark       (alloc_mark),
+    .free_valid       (free_valid[1]),
+    .free_queue       (free_queue[1 * LQ_BITS +: LQ_BITS]),
+    .tx_tvalid        (slice_tvalid[1]),
+    .tx_tready        (slice_tready[1]),
+    .tx_tdata         (slice_tdata[1]),
+    .tx_tkeep         (slice_tkeep[1]),
+    .tx_tlast         (slice_tlast[1]),
+    .tx_tdest         (slice_tdest[1]),
+    .tx_complete      (slice_complete[1]),
+    .tx_incomplete_ok (slice_incomplete_ok[1]),
+    .thru_in_fwd      (slice0_stream),
+    .thru_out_fwd     (east_streams[0]),
+    .thru_in_back     ({east_incomplete_ok[0], east_ready[0]}),
+    .thru_out_back    ({slice_incomplete_ok[0], slice_tready[0]}),
+    .cfg_stray        (cfg_stray[1])
   );
 
   // slice 2, southwest
   txg_slice u_slice2 (
-    .core_clk      (core_clk),
-    .core_rst_n    (slice_rst_n[2]),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in[SLICE_SCAN + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out      (scan_out[SLICE_SCAN + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .h2d_valid     (h2d_slice_valid[2]),
-    .h2d_slot      (h2d_slot),
-    .h2d_data      (h2d_line),
-    .alloc_valid   (alloc_valid[2]),
-    .alloc_slot    (alloc_slot),
-    .alloc_offset  (alloc_offset),
-    .alloc_bytes   (alloc_bytes),
-    .alloc_eop     (alloc_eop),
-    .alloc_dest    (alloc_dest),
-    .alloc_mark    (alloc_mark),
-    .free_valid    (free_valid[2]),
-    .free_queue    (free_queue[2 * LQ_BITS +: LQ_BITS]),
-    .tx_tvalid     (slice_tvalid[2]),
-    .tx_tready     (slice_tready[2]),
-    .tx_tdata      (slice_tdata[2]),
-    .tx_tkeep      (slice_tkeep[2]),
-    .tx_tlast      (slice_tlast[2]),
-    .tx_tdest      (slice_tdest[2]),
-    .tx_complete   (slice_complete[2]),
-    .thru_in_fwd   (south_h2d_bus),
-    .thru_out_fwd  (south_h2d_thru),
-    .thru_in_back  (1'b0),
-    .thru_out_back (south_back_unused),
-    .cfg_stray     (cfg_stray[2])
+    .core_clk         (core_clk),
+    .core_rst_n       (slice_rst_n[2]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[SLICE_SCAN + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out         (scan_out[SLICE_SCAN + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .h2d_valid        (h2d_slice_valid[2]),
+    .h2d_slot         (h2d_slot),
+    .h2d_data         (h2d_line),
+    .alloc_valid      (alloc_valid[2]),
+    .alloc_slot       (alloc_slot),
+    .alloc_offset     (alloc_offset),
+    .alloc_bytes      (alloc_bytes),
+    .alloc_eop        (alloc_eop),
+    .alloc_dest       (alloc_dest),
+    .alloc_mark       (alloc_mark),
+    .free_valid       (free_valid[2]),
+    .free_queue       (free_queue[2 * LQ_BITS +: LQ_BITS]),
+    .tx_tvalid        (slice_tvalid[2]),
+    .tx_tready        (slice_tready[2]),
+    .tx_tdata         (slice_tdata[2]),
+    .tx_tkeep         (slice_tkeep[2]),
+    .tx_tlast         (slice_tlast[2]),
+    .tx_tdest         (slice_tdest[2]),
+    .tx_complete      (slice_complete[2]),
+    .tx_incomplete_ok (slice_incomplete_ok[2]),
+    .thru_in_fwd      (south_h2d_bus),
+    .thru_out_fwd     (south_h2d_thru),
+    .thru_in_back     (2'b0),
+    .thru_out_back    (south_back_unused),
+    .cfg_stray        (cfg_stray[2])
   );
 
   // slice 3, southeast
   txg_slice u_slice3 (
-    .core_clk      (core_clk),
-    .core_rst_n    (slice_rst_n[3]),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in[SLICE_SCAN + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out      (scan_out[SLICE_SCAN + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .h2d_valid     (south_h2d_thru[0]),
-    .h2d_slot      (south_h2d_thru[LINE_BITS+1 +: SLOT_BITS]),
-    .h2d_data      (south_h2d_thru[1 +: LINE_BITS]),
-    .alloc_valid   (alloc_valid[3]),
-    .alloc_slot    (alloc_slot),
-    .alloc_offset  (alloc_offset),
-    .alloc_bytes   (alloc_bytes),
-    .alloc_eop     (alloc_eop),
-    .alloc_dest    (alloc_dest),
-    .alloc_mark    (alloc_mark),
-    .free_valid    (free_valid[3]),
-    .free_queue    (free_queue[3 * LQ_BITS +: LQ_BITS]),
-    .tx_tvalid     (slice_tvalid[3]),
-    .tx_tready     (slice_tready[3]),
-    .tx_tdata      (slice_tdata[3]),
-    .tx_tkeep      (slice_tkeep[3]),
-    .tx_tlast      (slice_tlast[3]),
-    .tx_tdest      (slice_tdest[3]),
-    .tx_complete   (slice_complete[3]),
-    .thru_in_fwd   (slice2_stream),
-    .thru_out_fwd  (east_streams[2]),
-    .thru_in_back  (east_ready[2]),
-    .thru_out_back (slice_tready[2]),
-    .cfg_stray     (cfg_stray[3])
+    .core_clk         (core_clk),
+    .core_rst_n       (slice_rst_n[3]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[SLICE_SCAN + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out         (scan_out[SLICE_SCAN + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .h2d_valid        (south_h2d_thru[0]),
+    .h2d_slot         (south_h2d_thru[LINE_BITS+1 +: SLOT_BITS]),
+    .h2d_data         (south_h2d_thru[1 +: LINE_BITS]),
+    .alloc_valid      (alloc_valid[3]),
+    .alloc_slot       (alloc_slot),
+    .alloc_offset     (alloc_offset),
+    .alloc_bytes      (alloc_bytes),
+    .alloc_eop        (alloc_eop),
+    .alloc_dest       (alloc_dest),
+    .alloc_mark       (alloc_mark),
+    .free_valid       (free_valid[3]),
+    .free_queue       (free_queue[3 * LQ_BITS +: LQ_BITS]),
+    .tx_tvalid        (slice_tvalid[3]),
+    .tx_tready        (slice_tready[3]),
+    .tx_tdata         (slice_tdata[3]),
+    .tx_tkeep         (slice_tkeep[3]),
+    .tx_tlast         (slice_tlast[3]),
+    .tx_tdest         (slice_tdest[3]),
+    .tx_complete      (slice_complete[3]),
+    .tx_incomplete_ok (slice_incomplete_ok[3]),
+    .thru_in_fwd      (slice2_stream),
+    .thru_out_fwd     (east_streams[2]),
+    .thru_in_back     ({east_incomplete_ok[2], east_ready[2]}),
+    .thru_out_back    ({slice_incomplete_ok[2], slice_tready[2]}),
+    .cfg_stray        (cfg_stray[3])
   );
 
   // Pack the west slices' streams for the east slices' feedthrough, and the east slices'
@@ -377,19 +383,23 @@ module txg_top
   assign east_streams[3] = {slice_complete[3], slice_tdest[3], slice_tlast[3],
                             slice_tkeep[3], slice_tdata[3], slice_tvalid[3]};
 
-  // readies of the east slices, the west ones return through the feedthrough
-  assign slice_tready[1] = east_ready[1];
-  assign slice_tready[3] = east_ready[3];
+  // readies and early-start flags of the east slices, the west ones return
+  // through the feedthrough
+  assign slice_tready[1]        = east_ready[1];
+  assign slice_tready[3]        = east_ready[3];
+  assign slice_incomplete_ok[1] = east_incomplete_ok[1];
+  assign slice_incomplete_ok[3] = east_incomplete_ok[3];
 
   // packet arbiter
   txg_top_arbiter u_arbiter (
-    .core_clk  (core_clk),
-    .rst_n     (east_rst_n),
-    .streams   (east_streams),
-    .ready     (east_ready),
-    .out_valid (arbiter_valid),
-    .out_beat  (arbiter_beat),
-    .out_ready (arbiter_ready)
+    .core_clk      (core_clk),
+    .rst_n         (east_rst_n),
+    .streams       (east_streams),
+    .ready         (east_ready),
+    .incomplete_ok (east_incomplete_ok),
+    .out_valid     (arbiter_valid),
+    .out_beat      (arbiter_beat),
+    .out_ready     (arbiter_ready)
   );
 
   // stream output

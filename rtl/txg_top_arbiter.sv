@@ -12,6 +12,9 @@ module txg_top_arbiter
   input  logic [SLICES-1:0][THRU_BITS-1:0]  streams,
   output logic [SLICES-1:0]                 ready,
 
+  // each slice may start a packet before its lines have all arrived
+  output logic [SLICES-1:0]                 incomplete_ok,
+
   // to the output stage
   output logic                              out_valid,
   output logic [BEAT_BITS-1:0]              out_beat,
@@ -28,6 +31,7 @@ module txg_top_arbiter
   logic [SLICES-1:0]                mux_select;
   logic [SLICES-1:0]                complete_offers;
   logic [SLICES-1:0]                offers;
+  logic [SLICES-1:0]                sending;
   logic [1:0]                       previous;
   logic [1:0]                       previous_next;
   logic [1:0]                       select_index;
@@ -133,6 +137,23 @@ module txg_top_arbiter
       busy     <= busy_next;
       select   <= select_next;
       previous <= previous_next;
+    end
+  end
+
+  // A slice may start a packet before its lines have all arrived only while
+  // no other slice offers a complete packet and no packet of another slice
+  // goes on, so that the arbiter takes it soon. Otherwise the slice waits,
+  // so that a packet of its own that completes meanwhile is not hidden
+  // behind an incomplete one.
+  assign sending = busy_next ? select_next : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      incomplete_ok <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        incomplete_ok[s] <= ((complete_offers | sending) & ~(SLICES'(1) << s)) == '0;
+      end
     end
   end
 

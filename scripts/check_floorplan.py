@@ -31,11 +31,11 @@ PIN_SIDES = {
     "txg_slice": [
         ("h2d_*", {"west"}),
         ("thru_in_fwd*", {"west"}),
-        ("thru_out_back", {"west"}),
+        ("thru_out_back*", {"west"}),
         ("core_clk", {"west"}),
         ("tx_*", {"east"}),
         ("thru_out_fwd*", {"east"}),
-        ("thru_in_back", {"east"}),
+        ("thru_in_back*", {"east"}),
         ("alloc_*", {"north", "south"}),
         ("free_*", {"north", "south"}),
         ("cfg_*", {"north", "south"}),
@@ -509,7 +509,8 @@ def check_slice_heights(design, sides, report):
     pins = design["pins"]
     die = design["die"]
     pairs = [(bus_bits(pins, SLICE_H2D), bus_bits(pins, ["thru_out_fwd"])),
-             (bus_bits(pins, SLICE_STREAM + ["tx_tready"]), bus_bits(pins, ["thru_in_fwd", "thru_out_back"]))]
+             (bus_bits(pins, SLICE_STREAM + ["tx_tready", "tx_incomplete_ok"]),
+              bus_bits(pins, ["thru_in_fwd", "thru_out_back"]))]
     misses = 0
     for first, second in pairs:
         if not first or len(first) > len(second):

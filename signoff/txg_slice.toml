@@ -25,7 +25,7 @@ input_pct = [0, 75]
 name = "alloc_*"
 modes = ["func"]
 input_pct = [0, 60]
-# stream to the east strip; tx_tready comes back from a top flop
+# stream to the east strip; tx_tready and tx_incomplete_ok come back from top flops
 [[timing.port]]
 name = "tx_*"
 modes = ["func"]
@@ -38,7 +38,7 @@ modes = ["func"]
 input_pct = [0, 30]
 # ready wire back to the west slice
 [[timing.port]]
-name = "thru_out_back"
+name = "thru_out_back*"
 modes = ["func"]
 output_pct = [0, 35]
 # slot releases to the request partition
