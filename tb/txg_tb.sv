@@ -1366,14 +1366,34 @@ module txg_tb;
 
   bit workload_feed = 0;
 
+  // The link's round trip, the credits and the window can be set, so that the
+  // same workload runs over other draws of the link:
+  //   +rtt=MIN:MAX     round trip window in cycles (default 100:200; MIN = MAX
+  //                    answers every read after that many cycles, in order)
+  //   +credits=N       the link's credit pool (default 512)
+  //   +warmup=N        the window starts N cycles after CTRL.ENABLE is
+  //                    written (default: 1,200 cycles after the first beat)
+  //   +window=N        length of the window in cycles (default 6,000)
   task automatic run_workload();
     real gbps;
+    int warmup = -1, length = 6000;
+    string rtt;
+    longint enabled_cycle;
     cfg_delay_min   = 100;
     cfg_delay_max   = 200;
     cfg_credit_pool = 512;
     cfg_interleave  = 2;
+    if ($value$plusargs("rtt=%s", rtt) && $sscanf(rtt, "%d:%d", cfg_delay_min, cfg_delay_max) != 2)
+      fail($sformatf("+rtt=%s is not MIN:MAX", rtt));
+    void'($value$plusargs("credits=%d", cfg_credit_pool));
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", length));
+    if (cfg_delay_min < 4 || cfg_delay_max < cfg_delay_min || cfg_delay_max >= WHEEL - 8)
+      fail($sformatf("round trip %0d:%0d is outside 4 to %0d cycles", cfg_delay_min, cfg_delay_max, WHEEL - 8));
+    note($sformatf("round trip %0d to %0d cycles, %0d credits", cfg_delay_min, cfg_delay_max, cfg_credit_pool));
     power_on();
     start_engine(2);
+    enabled_cycle = cycle;
 
     // keep every queue backlogged with whole-line buffers
     workload_feed = 1;
@@ -1384,10 +1404,14 @@ module txg_tb;
       end
     join_none
 
-    wait (beats_seen > 0);
-    window_start = cycle + 1200;
-    window_end   = window_start + 6000;
-    note($sformatf("first beat, window from cycle %0d to %0d", window_start, window_end));
+    if (warmup >= 0) begin
+      window_start = enabled_cycle + warmup;
+    end else begin
+      wait (beats_seen > 0);
+      window_start = cycle + 1200;
+    end
+    window_end = window_start + length;
+    note($sformatf("window from cycle %0d to %0d", window_start, window_end));
     wait (cycle > window_end);
     workload_feed = 0;
     wait_drained(20000);
