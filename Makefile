@@ -83,6 +83,12 @@ model:
 test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
+# Workload draws at Q = 4 and Q = 10, with random round trips of 4 to 200
+# cycles and a fixed in-order round trip of 200 cycles, each failing on an
+# idle cycle in its window unless tb/throughput_misses.csv lists it
+throughput:
+	python3 scripts/throughput.py
+
 # Formal proofs of the surviving mutants that are called equivalent
 # Not part of ci. The set takes about 11 minutes on one core, nearly all of
 # it in slots_record.
@@ -177,6 +183,7 @@ ci:
 	mkdir -p build
 	$(MAKE) test
 	$(MAKE) bench-check
+	$(MAKE) throughput
 	$(MAKE) synth LEVEL="$(LEVELS)"
 	$(MAKE) place LEVEL=txg_slice
 	$(MAKE) check-floorplan LEVEL=txg_slice

@@ -1,0 +1,72 @@
+"""Judging of the throughput draws."""
+
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+import throughput  # noqa: E402
+
+PASSED = """[0] workload: round trip 4 to 200 cycles, 512 credits
+FIGURE stream_gbps 61.42
+FIGURE stream_idle_cycles 0
+BENCH PASS
+"""
+
+IDLE = """FIGURE stream_gbps 61.38
+FIGURE stream_idle_cycles 14
+BENCH FAIL 14 idle cycles in the steady-state window (cycle 26263, 27366296)
+"""
+
+BROKEN = """FIGURE stream_gbps 61.42
+FIGURE stream_idle_cycles 0
+BENCH FAIL packet of queue 3 ends early (cycle 9000, 9375000)
+"""
+
+
+def result(queues, mode, seed, output):
+    print(f"judging Q = {queues} {mode} seed {seed}", flush=True)
+    return dict(queues=queues, mode=mode, seed=seed, **throughput.judge(output))
+
+
+class Judge(unittest.TestCase):
+    def test_clean_run_passes(self):
+        self.assertEqual(throughput.compare([result(4, "random", 1, PASSED)], {}), [])
+
+    def test_unlisted_idle_fails(self):
+        problems = throughput.compare([result(4, "fixed", 2, IDLE)], {})
+        self.assertEqual(len(problems), 1)
+        self.assertIn("not on the list of misses", problems[0])
+
+    def test_listed_idle_passes(self):
+        self.assertEqual(throughput.compare([result(4, "fixed", 2, IDLE)], {(4, "fixed", 2): 14}), [])
+
+    def test_changed_miss_fails(self):
+        problems = throughput.compare([result(4, "fixed", 2, IDLE)], {(4, "fixed", 2): 9})
+        self.assertIn("the list of misses gives 9", problems[0])
+
+    def test_mended_miss_fails(self):
+        problems = throughput.compare([result(4, "fixed", 2, PASSED)], {(4, "fixed", 2): 14})
+        self.assertIn("the list of misses gives 14", problems[0])
+
+    def test_other_failure_fails(self):
+        problems = throughput.compare([result(10, "random", 5, BROKEN)], {})
+        self.assertIn("ends early", problems[0])
+
+    def test_missing_figures_fail(self):
+        problems = throughput.compare([result(10, "random", 5, "BENCH PASS\n")], {})
+        self.assertIn("no stream figures", problems[0])
+
+    def test_crash_fails(self):
+        problems = throughput.compare([result(10, "random", 6, "FIGURE stream_gbps 61.42\n"
+                                                                  "FIGURE stream_idle_cycles 0\n"
+                                                                  "Segmentation fault\n")], {})
+        self.assertIn("no BENCH PASS", problems[0])
+
+    def test_miss_not_drawn_fails(self):
+        problems = throughput.compare([result(4, "random", 1, PASSED)], {(4, "random", 2): 3})
+        self.assertIn("not drawn", problems[0])
+
+
+if __name__ == "__main__":
+    unittest.main()
