@@ -66,7 +66,7 @@ build/%/synth/counts.txt: build/%/synth/inputs.sha256 FORCE
 	@$(call when_changed,build/$*/synth/counts.sha256,build/$*/synth/$*.v scripts/count_cells.py,,\
 	  python3 scripts/count_cells.py build/$*/synth/$*.v > $@ && cat $@)
 
-.PHONY: all synth equiv equiv-placed model test ci early bench-check signoff prove-mutants clean FORCE
+.PHONY: all synth equiv equiv-placed model test ci early bench-check signoff prove-mutants throughput clean FORCE
 
 # Keep every stamp and result that a chain of pattern rules builds
 .SECONDARY:
