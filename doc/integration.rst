@@ -456,9 +456,12 @@ Known misses
   partitions and 0.831% at its own cells (``make measure-ir``).
 - The SRAMs are clocked about 45 ps ahead of their registers. Counted with
   the registers, the spread is 108.4 ps at SS.
-- Four of 40 link seeds other than the testbench's default still give idle
-  cycles in the throughput workload, so full rate is shown for the default
-  traffic only.
+- Full rate is not reached on every draw of the link. Of 48 workload draws
+  at Q = 4 and Q = 10, with random round trips of 4 to 200 cycles and with a
+  fixed round trip of 200 cycles, 12 show idle cycles in the 20,000 cycles
+  from 4,000 cycles after the enable, at most 93 (61.13 GB/s at 960 MHz,
+  63.70 GB/s at 1.0 GHz). Each idle episode begins with no packet complete
+  in any slice (runs/051).
 - The sign-off DRC of the top covers 570 of its 2,850 windows.
 - The port budgets count from a register at the mean clock arrival, which
   the timer picks when it reads the constraints. With several corners

@@ -199,6 +199,10 @@ of the packet.
 - The arbiter between slices prefers packets whose lines have all arrived
   (complete offers, round-robin) and starts an incomplete one only when no
   slice offers a complete packet.
+- A slice starts a packet whose lines have not all arrived only while no
+  other slice offers a complete packet and no packet of another slice is
+  being sent. Otherwise it starts only complete packets, because a started
+  packet holds the slice's stream until its last beat.
 - Within a slice, the packet to follow the one being framed is chosen again
   in every cycle until the framed packet ends, so a packet whose lines have
   all arrived goes ahead of an incomplete one chosen earlier. The slice sees
@@ -212,14 +216,24 @@ after the cycle in which the last line that its first beat needs is on
 ``h2d_*``, provided that every request of the packet was sent before that line
 arrives.
 
-Throughput. The engine sustains one line in and one beat out per cycle:
-61.44 GB/s at 960 MHz and 64 GB/s at 1.0 GHz. Full rate needs all of these:
+Throughput. The engine takes one line in and sends one beat out per cycle,
+61.44 GB/s at 960 MHz and 64 GB/s at 1.0 GHz, when all of these hold:
 
 - every queue of every slice has packets waiting, in buffers of two lines or
   more, 64-byte aligned and whole lines, so that every beat is full;
 - a round trip from request to response of at most 200 cycles, and enough
   credits from the link to cover it;
 - ``tx_tready`` high.
+
+Full rate is not met on every draw of the link. The stream still idles
+where no slice holds a complete packet and a started packet waits for a
+late line, or the next packet's first beat is not yet at the arbiter. Over
+the 48 workload draws of *Verification* (16 with random round trips of 4 to
+200 cycles and 8 with a fixed round trip of 200 cycles, at Q = 4 and at
+Q = 10), 12 draws show idle cycles in the 20,000 cycles from 4,000 cycles
+after the enable: 4 at Q = 4 with 3 to 19 idle cycles, and 8 at Q = 10 with
+3 to 93. The worst draw gives 61.13 GB/s at 960 MHz and 63.70 GB/s at
+1.0 GHz (runs/051).
 
 One queue alone is limited to R lines per round trip (64 lines in 200 cycles
 is 32% of line rate). Buffers of one line run at half rate, because each

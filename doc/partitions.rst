@@ -72,10 +72,13 @@ two-entry output skid, so ``tx_tready`` reaches only the skid's control.
 has arrived (or has already been sent). The slice chooses its next packet
 itself and may present its first beats before the top has chosen it, so
 ``tx_tready`` can be high for a slice that the arbiter has not granted.
+``tx_incomplete_ok``, also from a flip-flop in the top, lets the slice start
+a packet whose lines have not all arrived. The slice registers it before use.
 
 The feedthrough carries ``THRU_BITS`` wires from ``thru_in_fwd`` to
-``thru_out_fwd`` (west to east) and one wire from ``thru_in_back`` to
-``thru_out_back`` (east to west), with buffers only. On the forward path the
+``thru_out_fwd`` (west to east) and two wires from ``thru_in_back`` to
+``thru_out_back`` (east to west), with buffers only. The backward bits are
+``tready`` (bit 0) and ``incomplete_ok`` (bit 1). On the forward path the
 bits are, from bit 0 up: ``tvalid``, ``tdata[511:0]``, ``tkeep[63:0]``,
 ``tlast``, ``tdest[3:0]``, ``complete``. When the path carries an H2D bus
 (slices 0 and 2), bit 0 is ``h2d_valid``, bits 512 to 1 are ``h2d_data`` and
@@ -99,8 +102,10 @@ high while its buffer has room, so that every slice can move the first two
 beats of its next packet into the top before it is granted. The arbiter
 chooses among the buffered heads, whose complete flag follows the slice's
 ``tx_complete`` while the packet's next beat waits at the pins, and switches
-on ``tlast`` without an idle cycle. Readies to slices 0 and 2 go through
-``thru_in_back`` of slices 1 and 3.
+on ``tlast`` without an idle cycle. A slice's ``tx_incomplete_ok`` is high
+while no other slice's buffered head is complete and no packet of another
+slice is being sent. Readies and ``tx_incomplete_ok`` of slices 0 and 2 go
+through ``thru_in_back`` of slices 1 and 3.
 
 While the core reset is asserted, and before the reset tree has reached the
 partitions, ``desc_ready``, ``d2h_valid`` and ``tx_tvalid`` are held low by

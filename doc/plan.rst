@@ -36,13 +36,16 @@ A packet moves through the engine as follows.
    that the tag names. A retry goes to ``txg_req``, which reissues the same tag
    to the same address ahead of new lines.
 #. The slice writes the line into its slot and then sets the slot's valid bit.
-   It offers a packet once the head line is valid and the end-of-packet slot is
-   known, and raises ``tx_complete`` when every line of the packet has arrived.
-   The framer reads the lines in ring order, rotates them and packs them into
-   64-byte beats.
+   It starts a packet once every line has arrived, or, while the top's
+   ``tx_incomplete_ok`` allows it, once the head line is valid and the
+   end-of-packet slot is known. It raises ``tx_complete`` when every line of
+   the packet has arrived. The framer reads the lines in ring order, rotates
+   them and packs them into 64-byte beats.
 #. The top's arbiter grants one slice at a time by raising its ``tx_tready``.
    It prefers complete packets, round-robin, and switches on ``tlast`` without
-   an idle cycle.
+   an idle cycle. It lets a slice start an incomplete packet only while no
+   other slice offers a complete one and no packet of another slice is being
+   sent.
 
 Parameters and numbering
 ------------------------
@@ -369,8 +372,8 @@ from the cycle in which that line is on ``h2d_*``.
      - 1
      - 12
 
-A slice offers a packet before it is complete, so waiting for the packet's
-last line never adds to this figure.
+With no other work in the engine, a slice starts a packet before it is
+complete, so waiting for the packet's last line never adds to this figure.
 
 Floorplan
 ---------
@@ -540,7 +543,7 @@ alternate slots. ``h2d_*`` on the west and ``thru_out_fwd`` on the east take
 the same slots, so bit k of ``thru_out_fwd`` leaves at the layer and height at
 which the east neighbour's H2D bit k enters. ``thru_in_fwd`` enters one slot
 above its output bit, and the feedthrough runs straight across on M6 over the
-south row of macros. The west edge holds 1,105 pins and the east 1,168, which
+south row of macros. The west edge holds 1,106 pins and the east 1,170, which
 takes the edges up to about 68 um.
 
 The first arrangement, with the H2D pins and ``thru_in_fwd`` in separate bands,
@@ -746,9 +749,11 @@ before the netlist is frozen:
   violations can be fixed within the ECO limits. Every level is built against
   1,000 ps for this reason.
 
-The first condition is not met yet. At Q = 4 the workload shows one idle cycle
-in its window with the bench's default seed (61.41 GB/s), other seeds show
-more, and the miss stands in ``tb/pending`` (runs/003-idle-cycles.rst).
+The first condition holds for the testbench's workload run, which shows no
+idle cycle in its window (61.42 GB/s at 960 MHz, 64 GB/s at 1.0 GHz). It does
+not hold on every draw of the link: 12 of the 48 throughput draws idle, the
+worst by 93 cycles in 20,000 (63.70 GB/s at 1.0 GHz), and
+``tb/throughput_misses.csv`` lists them (runs/051).
 
 Keep the base's SLVT share at 25% or less. An ECO round may then swap up to 3%
 of a level's cells to SLVT and still meet the 28% limit.

@@ -29,6 +29,14 @@ plusarg                effect
 ``+seed=N``            seeds the bench's own random streams (default 1)
 ``+trace_idle``        prints the state of the engine at each idle cycle of
                        the workload window
+``+rtt=MIN:MAX``       the workload's round trip window in cycles (default
+                       100:200); with MIN equal to MAX every read is
+                       answered after that many cycles, in request order
+``+credits=N``         the workload's credit pool (default 512)
+``+warmup=N``          starts the workload window N cycles after
+                       ``CTRL.ENABLE`` is written (default 1,200 cycles
+                       after the first beat)
+``+window=N``          length of the workload window (default 6,000 cycles)
 =====================  =====================================================
 
 ``apb_clk`` has a 10 ns period and starts 3.37 ns after time zero, so its
@@ -183,6 +191,25 @@ The findings named below are those of *Design review*.
      - Three rounds of random traffic with random offsets and lengths, unknown queues, empty and over-long packets, retries and storms, injected responses, gaps on the descriptor port, backpressure, and ``CTRL.ENABLE`` cleared for 300 cycles.
      - Everything above, with exact counters.
      - DR-14
+
+Throughput draws
+----------------
+
+``make throughput`` runs the workload over other draws of the link. It
+builds the bench at Q = 4 and, from a copy of the RTL with the package
+changed, at Q = 10, and runs 16 draws with random round trips of 4 to 200
+cycles and 512 credits (``+rtt=4:200``) and 8 with a fixed round trip of 200
+cycles answered in order with 400 credits (``+rtt=200:200 +credits=400``),
+seeds 1 up, each over 20,000 cycles from 4,000 cycles after the enable.
+Every draw fails on an idle cycle in its window. The script fails when a
+draw idles and is not listed in ``tb/throughput_misses.csv``, when a listed
+draw gives another count, and when a run breaks or prints no figures. Each
+run's log and ``results.csv`` are in ``build/throughput``.
+
+The 12 listed draws idle 3 to 93 cycles, 4 at Q = 4 and 8 at Q = 10
+(runs/051). In each idle episode no slice held a packet complete for 30
+cycles when it began, so the stream had started a packet whose lines had
+not all arrived.
 
 Known gaps
 ----------
