@@ -83,9 +83,10 @@ set_output_delay {*}$outside -max [expr {0.75 * $core_period}] [get_ports cfg_st
 set_output_delay {*}$outside -min 0.0 [get_ports cfg_stray]
 
 # Scan chains
-# Chain heads and tails sit near the control edge, and the top brings each
-# chain straight to its own port, so 30% each way is plenty.
+# The top brings each chain straight to its own port on the south edge. A
+# chain's tail can lie anywhere in the slice, and the north slices' chains
+# cross about 250 um of the top, so the outputs leave 40% to the top.
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.40 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
