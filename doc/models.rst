@@ -32,13 +32,13 @@ Results of the last run:
 =======================  ===========  =========  ===========================
 run                      states       time       result
 =======================  ===========  =========  ===========================
-link                     167,730      4 s        no error
-pipeline                 896,028      177 s      no error
-pipeline, 4 banks        669,150      140 s      no error
-each fault switch        up to 126k   up to 3 s  expected counterexample
+link                     167,730      3 s        no error
+pipeline                 1,009,270    201 s      no error
+pipeline, 4 banks        731,147      170 s      no error
+each fault switch        up to 119k   up to 2 s  expected counterexample
 =======================  ===========  =========  ===========================
 
-The whole script takes about 6 minutes on four threads.
+The whole script takes about 7 minutes on four threads.
 
 Link protocol model
 -------------------
@@ -127,13 +127,15 @@ Slice pipeline model
 
 The model advances the reassembly slice one clock cycle per rule. In each
 cycle the environment chooses at most one allocation record, at most one H2D
-line and the stream side's ready. The slice's tables and registers are
-modelled as the architecture places them: slot metadata and valid bits, the
-line store as banks of slots, the input register, the write buffer, the read
-request and read result registers, the line FIFO as an occupancy count, the
-one-hot heads as ring indices with a count of allocated slots per ring, the
-packet scheduler with the packet being framed and the one chosen to follow,
-the registered yield and the registered stall of the head loop.
+line, the stream side's ready and the top's flag for starting an incomplete
+packet (``tx_incomplete_ok``, as the scheduler's register ``early`` holds
+it). The slice's tables and registers are modelled as the architecture
+places them: slot metadata and valid bits, the line store as banks of slots,
+the input register, the write buffer, the read request and read result
+registers, the line FIFO as an occupancy count, the one-hot heads as ring
+indices with a count of allocated slots per ring, the packet scheduler with
+the packet being framed and the one chosen to follow, the registered yield
+and the registered stall of the head loop.
 
 Size. Two queues with rings of four slots, two banks and a one-line write
 buffer. Queue 0 sends a packet of two lines closed by a zero-length
@@ -159,14 +161,19 @@ Cycle behaviour modelled:
    stall is clear and the head slot is valid. It clears the valid bit, loads
    the read request and moves the head. The packet ends when the loop takes
    its slot with end of packet.
-7. The scheduler offers, round-robin, a queue with a complete packet, else
-   one whose head line is valid and whose end-of-packet slot is allocated.
-   For the queue being framed it offers the packet after the current one,
-   and only from the current packet's second cycle. While the framed packet
-   goes on, the offer is registered as the packet to follow in every cycle,
+7. The scheduler offers, round-robin, a queue with a complete packet, else,
+   only while the top's flag is set, one whose head line is valid and whose
+   end-of-packet slot is allocated. With the flag low an incomplete packet is
+   never chosen, neither to follow nor to start. For the queue being framed it
+   offers the packet after the current one, and only from the current packet's
+   second cycle. While the framed packet goes on, the offer is registered in
+   every cycle as the packet to follow, together with whether it was complete,
    so a packet that completes meanwhile replaces an incomplete one chosen
    earlier. When the framed packet ends, or none is framed, the packet to
-   follow starts, and without one the offer of the same cycle starts. The
+   follow starts if it was complete when chosen or the flag is set. Otherwise
+   the slice stays unframed for that cycle, the packet to follow is dropped,
+   and in the next cycle the offer is made again from the queues' heads.
+   Without a packet to follow the offer of the same cycle starts. The
    round-robin pointer moves past the queue of the packet that starts.
 8. An allocation record writes the slot's metadata, or a mark record sets end
    of packet on the last slot allocated to its queue.
@@ -200,18 +207,24 @@ complete packet waits behind an incomplete     while a packet is framed, the
 choice                                         packet chosen to follow is
                                                incomplete although an offer in
                                                the same cycle is complete
+incomplete packet started with the flag low    a packet starts while the
+                                               scheduler's offer of the same
+                                               cycle shows it incomplete and
+                                               the top's flag, as the
+                                               scheduler's register holds it,
+                                               is low
 valid only for a written slot (invariant)      a valid bit without a line
 every line leaves (liveness)                   every line can still be read from
                                                every reachable state
 =============================================  ===================================
 
 What it leaves out: the rotator, packer, output register and skid, the top's
-arbiter and the ready's round trip (the stream side is one ready per cycle on
-the line FIFO), byte offsets and counts, the destination, the minimum
-response time (a line may arrive in any cycle after its record), and the
-release path latency (a release is usable by the next record). Both
-shortcuts allow more behaviour than the RTL, not less. Throughput is not
-checked.
+arbiter (its flag is free in every cycle) and the ready's round trip (the
+stream side is one ready per cycle on the line FIFO), byte offsets and counts,
+the destination, the minimum response time (a line may arrive in any cycle
+after its record), and the release path latency (a release is usable by the
+next record). Both shortcuts allow more behaviour than the RTL, not less.
+Throughput is not checked.
 
 Decisions taken in writing it:
 
@@ -244,6 +257,23 @@ Decisions taken in writing it:
   that the property on the choice is checked against what the model sees, so
   in the RTL a packet that completes in the last two cycles before the
   framed one ends can still wait behind an incomplete choice.
+- The top's flag is chosen freely in every cycle and stands for the
+  scheduler's register, because a register of a free input adds no behaviour.
+  The flag changes a cycle only when the best offer is incomplete or the
+  packet to follow is, so it can be set only in those cycles. Every other
+  cycle is explored once, with the flag low, which keeps the run within its
+  time limit. The flag is not part of the state, and runs with the flag free
+  in every cycle reached the same number of states, at both bank counts, but
+  fired about half as many rules again. The liveness property asks for some
+  sequence of flags. It also holds with the flag held low throughout (a run
+  with that change found no error), because every packet of the workload fits
+  in its ring.
+- The packet to follow keeps the completeness seen when it was chosen, as
+  in the RTL. A packet chosen incomplete while the flag was set, and
+  completed since, is still dropped when the flag is low at its start, so it
+  waits one unframed cycle. The property on the start compares with the
+  offer of the same cycle, so it also fails if the registered completeness
+  is ahead of the offer.
 - The allocation records stay free. The request generator keeps its turn on
   one open packet and lets other queues take only the cycles in which that
   packet waits for its next buffer or a ring slot. Those waits depend on the
@@ -312,6 +342,13 @@ reported and the test that now covers the case.
        then completes, and the choice of queue 0 stands.
      - no directed test. The workload run counts the idle cycles that the
        kept choice caused (runs/003) but does not check the choice itself.
+   * - ``START_GATE`` (pipeline)
+     - the scheduler offers and starts an incomplete packet whatever the
+       top's flag
+     - Queue 0's first packet has line 0 written and its end marked while
+       line 1 is still in the input register. No packet is framed, so the
+       packet starts with the flag low.
+     - no directed test
 
 The line FIFO stall with plus one instead of plus two overflowed the FIFO in
 the same way. It is not a switch; the bench case is a long stretch of

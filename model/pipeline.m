@@ -16,6 +16,7 @@ const
   PREDICT_YIELD: true;
   LOOK_PAST: true;
   CHOOSE_EVERY_CYCLE: true;
+  START_GATE: true;
 
 type
   queue_t: 0..QUEUES-1;
@@ -58,6 +59,7 @@ var
   held: array[queue_t] of count_t;
   current: queue_or_none_t;
   following: queue_or_none_t;
+  following_complete: boolean;
   round_robin: queue_t;
   complete_seen: boolean;
   past_fresh: boolean;
@@ -156,19 +158,52 @@ begin
   return 0;
 end;
 
-function schedule(): queue_or_none_t;
+-- offer as the scheduler takes it, incomplete only while the flag is set
+function offered_level(q: queue_t; early: boolean): 0..2;
+var
+  level: 0..2;
+begin
+  level := offer_level(q);
+  if START_GATE & !early & level < 2 then
+    return 0;
+  end;
+  return level;
+end;
+
+function schedule(early: boolean): queue_or_none_t;
 var
   q: queue_t;
 begin
   for level := 2 to 1 by -1 do
     for step := 0 to QUEUES - 1 do
       q := (round_robin + step) % QUEUES;
-      if offer_level(q) = level then
+      if offered_level(q, early) = level then
         return q;
       end;
     end;
   end;
   return QUEUES;
+end;
+
+-- The top's flag changes a cycle only while the best offer or the packet
+-- to follow is incomplete. It is set only in those cycles, so that every
+-- other cycle is explored once.
+function flag_matters(): boolean;
+var
+  best: 0..2;
+  level: 0..2;
+begin
+  if following != QUEUES & !following_complete then
+    return true;
+  end;
+  best := 0;
+  for q: queue_t do
+    level := offer_level(q);
+    if level > best then
+      best := level;
+    end;
+  end;
+  return best = 1;
 end;
 
 function end_allocated(q: queue_t): boolean;
@@ -210,13 +245,16 @@ begin
 end;
 
 -- one clock cycle: allocate picks a record (QUEUES for none), arrive an
--- H2D line (SLOTS for none), ready the stream side
-ruleset allocate: queue_or_none_t; arrive: slot_or_none_t; ready: boolean do
+-- H2D line (SLOTS for none), ready the stream side, start_early the top's
+-- flag as the scheduler's register holds it
+ruleset allocate: queue_or_none_t; arrive: slot_or_none_t; ready: boolean;
+        start_early: boolean do
   rule "cycle"
     (allocate = QUEUES
       | mark_due[allocate]
       | next_line[allocate] < lines_of(allocate) & ring_credit[allocate] > 0)
     & (arrive = SLOTS | awaiting[arrive])
+    & (!start_early | flag_matters())
   ==>
   var
     pick: queue_or_none_t;
@@ -239,7 +277,7 @@ ruleset allocate: queue_or_none_t; arrive: slot_or_none_t; ready: boolean do
   begin
     -- sample the registers that feed the scheduler, the loop and the stall
     was_current := current;
-    pick := schedule();
+    pick := schedule(start_early);
     best := 0;
     for i: queue_t do
       level[i] := offer_level(i);
@@ -399,15 +437,24 @@ ruleset allocate: queue_or_none_t; arrive: slot_or_none_t; ready: boolean do
     if current = QUEUES | ended then
       if following = QUEUES then
         current := pick;
-      else
+      elsif following_complete | start_early | !START_GATE then
         current := following;
+      else
+        -- drop an incomplete packet to follow while the flag is low
+        current := QUEUES;
       end;
       following := QUEUES;
+      following_complete := false;
+
       if current != QUEUES then
+        if !start_early & level[current] < 2 then
+          error "incomplete packet started with the flag low";
+        end;
         round_robin := (current + 1) % QUEUES;
       end;
     elsif CHOOSE_EVERY_CYCLE | following = QUEUES then
       following := pick;
+      following_complete := pick != QUEUES & level[pick] = 2;
     end;
 
     -- check the choice against this cycle's offers
@@ -496,6 +543,7 @@ begin
   end;
   current := QUEUES;
   following := QUEUES;
+  following_complete := false;
   round_robin := 0;
   complete_seen := false;
   past_fresh := false;

@@ -76,6 +76,8 @@ check pipeline_head_lookup "$pipeline" "packet started before its end was alloca
     -e 's/^  LOOK_PAST: true;/  LOOK_PAST: false;/'
 check pipeline_kept_choice "$pipeline" "complete packet waits behind an incomplete choice" \
     -e 's/^  CHOOSE_EVERY_CYCLE: true;/  CHOOSE_EVERY_CYCLE: false;/'
+check pipeline_early_start "$pipeline" "incomplete packet started with the flag low" \
+    -e 's/^  START_GATE: true;/  START_GATE: false;/'
 
 echo "models: $passed passed, $failed failed"
 [ $failed -eq 0 ]
