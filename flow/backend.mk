@@ -10,7 +10,7 @@ timed = /usr/bin/time -v -o $1/resources.txt
 # each in a session of its own.
 HOLD_MODES_txg_top = shift
 cts_dir = build/$1/cts
-cts_inputs = build/$1/place/placed.odb $(SDC_$1) flow/cts.tcl $(call layout_scripts,$1) $(if $(BLACKBOXES_$1),flow/trunk.tcl) \
+cts_inputs = build/$1/place/placed.odb $(SDC_$1) flow/cts.tcl $(call layout_scripts,$1) $(call block_views,$1) $(if $(BLACKBOXES_$1),flow/trunk.tcl) \
 	$(if $(HOLD_MODES_$1),flow/hold_mode.tcl $(foreach mode,$(HOLD_MODES_$1),constraints/$1.$(mode).sdc))
 hold_mode_run = && LEVEL=$1 MODE=$2 STAGE_DIR=$(cts_dir) $(PNR) -threads $(PNR_THREADS) -exit flow/hold_mode.tcl 2>&1 | tee $(cts_dir)/hold_$2.log
 cts_run = mkdir -p $(cts_dir) && LEVEL=$1 PLACED_DB=build/$1/place/placed.odb SDC=constraints/$1.func.sdc STAGE_DIR=$(cts_dir) \
@@ -23,7 +23,7 @@ build/%/cts/inputs.sha256: build/%/place/inputs.sha256 FORCE
 # Global and detailed routing, fill, the final netlist and parasitics
 route_dir = build/$1/route
 final_dir = build/$1/final
-route_inputs = $(cts_dir)/cts.odb $(SDC_$1) flow/route.tcl $(call layout_scripts,$1)
+route_inputs = $(cts_dir)/cts.odb $(SDC_$1) flow/route.tcl $(call layout_scripts,$1) $(call block_views,$1)
 route_run = mkdir -p $(route_dir) $(final_dir) && LEVEL=$1 CTS_DB=$(cts_dir)/cts.odb SDC=constraints/$1.func.sdc \
 	STAGE_DIR=$(route_dir) FINAL_DIR=$(final_dir) \
 	$(call timed,$(route_dir)) $(PNR) -threads $(PNR_THREADS) -exit flow/route.tcl 2>&1 | tee $(route_dir)/route.log

@@ -23,8 +23,10 @@ build/%/floorplan/inputs.sha256: build/%/synth/inputs.sha256 FORCE
 build/txg_top/floorplan/inputs.sha256: $(foreach block,$(BLACKBOXES_txg_top),build/$(block)/views/inputs.sha256)
 
 # Global placement, scan chains, repair and placed timing of one level
+# The partitions' timing views are inputs of every stage that times the top,
+# since a partition can change its timing without changing its abstract.
 place_dir = build/$1/place
-place_inputs = $(floorplan_dir)/floorplan.odb $(SDC_$1) flow/place.tcl $(call layout_scripts,$1)
+place_inputs = $(floorplan_dir)/floorplan.odb $(SDC_$1) flow/place.tcl $(call layout_scripts,$1) $(call block_views,$1)
 place_run = mkdir -p $(place_dir) && LEVEL=$1 FLOORPLAN_DB=$(floorplan_dir)/floorplan.odb SDC=constraints/$1.func.sdc STAGE_DIR=$(place_dir) \
 	$(PNR) -threads $(PNR_THREADS) -exit flow/place.tcl 2>&1 | tee $(place_dir)/place.log
 
