@@ -23,6 +23,7 @@ module txg_top_arbiter
 
   logic [SLICES-1:0][BEAT_BITS-1:0] head_beat;
   logic [SLICES-1:0]                head_valid;
+  logic [SLICES-1:0]                head_complete;
   logic [SLICES-1:0]                head_valid_next;
   logic [SLICES-1:0]                head_complete_next;
   logic [SLICES-1:0]                pop;
@@ -67,6 +68,7 @@ module txg_top_arbiter
       .stream             (streams[s]),
       .ready              (ready[s]),
       .head_valid         (head_valid[s]),
+      .head_complete      (head_complete[s]),
       .head_beat          (head_beat[s]),
       .pop                (pop[s]),
       .head_valid_next    (head_valid_next[s]),
@@ -144,15 +146,16 @@ module txg_top_arbiter
   // no other slice offers a complete packet and no packet of another slice
   // goes on, so that the arbiter takes it soon. Otherwise the slice waits,
   // so that a packet of its own that completes meanwhile is not hidden
-  // behind an incomplete one.
-  assign sending = busy_next ? select_next : '0;
+  // behind an incomplete one. The flag is taken from this cycle's registers,
+  // off the arbiter's own paths from the streams.
+  assign sending = busy ? select : '0;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       incomplete_ok <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        incomplete_ok[s] <= ((complete_offers | sending) & ~(SLICES'(1) << s)) == '0;
+        incomplete_ok[s] <= (((head_valid & head_complete) | sending) & ~(SLICES'(1) << s)) == '0;
       end
     end
   end

@@ -14,6 +14,7 @@ module txg_top_slice_buffer
 
   // head entry
   output logic                 head_valid,
+  output logic                 head_complete,
   output logic [BEAT_BITS-1:0] head_beat,
   input  logic                 pop,
 
@@ -32,7 +33,6 @@ module txg_top_slice_buffer
   logic                 tail_complete;
   logic                 tail_valid_next;
   logic                 tail_complete_next;
-  logic                 head_complete;
   logic                 tail_to_head;
   logic                 head_open;
   logic                 tail_open;
