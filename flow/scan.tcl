@@ -274,10 +274,21 @@ proc stitch_scan_chains {max_flops bucket no_tail} {
       set pin [[lindex [[$block findBTerm $port_in] getBPins] 0] getBBox]
       set members [nearest_order $group [$pin xCenter] [$pin yCenter] $bucket_dbu]
 
-      # keep a synchronizer's first stage off the end of the chain
-      set end [expr {[llength $members] - 1}]
-      for {set tail $end} {$tail >= 0 && [matches_any $no_tail [lindex $members $tail 2]]} {incr tail -1} {}
-      if {$tail >= 0 && $tail < $end} {
+      # end the chain on the flop nearest its scan output
+      # The walk from the input ends wherever the group ends, and the wire
+      # from there to the output pin is timed in the functional mode too. A
+      # synchronizer's first stage never ends a chain.
+      set pin [[lindex [[$block findBTerm $port_out] getBPins] 0] getBBox]
+      set tail -1
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        lassign [lindex $members $index] x y name
+        set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+        if {![matches_any $no_tail $name] && ($tail < 0 || $distance < $tail_distance)} {
+          set tail $index
+          set tail_distance $distance
+        }
+      }
+      if {$tail >= 0} {
         set members [linsert [lreplace $members $tail $tail] end [lindex $members $tail]]
       }
       set previous [port_net $port_in]
