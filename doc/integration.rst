@@ -458,7 +458,7 @@ Known misses
   the registers, the spread is 108.4 ps at SS.
 - Full rate is not reached on every draw of the link. Of 48 workload draws
   at Q = 4 and Q = 10, with random round trips of 4 to 200 cycles and with a
-  fixed round trip of 200 cycles, 12 show idle cycles in the 20,000 cycles
+  fixed round trip of 200 cycles, 11 show idle cycles in the 20,000 cycles
   from 4,000 cycles after the enable, at most 93 (61.13 GB/s at 960 MHz,
   63.70 GB/s at 1.0 GHz). Each idle episode begins with no packet complete
   in any slice (runs/051).

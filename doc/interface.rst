@@ -230,8 +230,8 @@ where no slice holds a complete packet and a started packet waits for a
 late line, or the next packet's first beat is not yet at the arbiter. Over
 the 48 workload draws of *Verification* (16 with random round trips of 4 to
 200 cycles and 8 with a fixed round trip of 200 cycles, at Q = 4 and at
-Q = 10), 12 draws show idle cycles in the 20,000 cycles from 4,000 cycles
-after the enable: 4 at Q = 4 with 3 to 19 idle cycles, and 8 at Q = 10 with
+Q = 10), 11 draws show idle cycles in the 20,000 cycles from 4,000 cycles
+after the enable: 4 at Q = 4 with 1 to 4 idle cycles, and 7 at Q = 10 with
 3 to 93. The worst draw gives 61.13 GB/s at 960 MHz and 63.70 GB/s at
 1.0 GHz (runs/051).
 

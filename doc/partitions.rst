@@ -102,9 +102,10 @@ high while its buffer has room, so that every slice can move the first two
 beats of its next packet into the top before it is granted. The arbiter
 chooses among the buffered heads, whose complete flag follows the slice's
 ``tx_complete`` while the packet's next beat waits at the pins, and switches
-on ``tlast`` without an idle cycle. A slice's ``tx_incomplete_ok`` is high
-while no other slice's buffered head is complete and no packet of another
-slice is being sent. Readies and ``tx_incomplete_ok`` of slices 0 and 2 go
+on ``tlast`` without an idle cycle. A slice's ``tx_incomplete_ok`` is set
+from the arbiter's registers: it is high in the cycle after one in which no
+other slice's buffered head was complete and no packet of another slice was
+being sent. Readies and ``tx_incomplete_ok`` of slices 0 and 2 go
 through ``thru_in_back`` of slices 1 and 3.
 
 While the core reset is asserted, and before the reset tree has reached the

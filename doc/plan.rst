@@ -751,7 +751,7 @@ before the netlist is frozen:
 
 The first condition holds for the testbench's workload run, which shows no
 idle cycle in its window (61.42 GB/s at 960 MHz, 64 GB/s at 1.0 GHz). It does
-not hold on every draw of the link: 12 of the 48 throughput draws idle, the
+not hold on every draw of the link: 11 of the 48 throughput draws idle, the
 worst by 93 cycles in 20,000 (63.70 GB/s at 1.0 GHz), and
 ``tb/throughput_misses.csv`` lists them (runs/051).
 

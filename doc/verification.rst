@@ -206,7 +206,7 @@ draw idles and is not listed in ``tb/throughput_misses.csv``, when a listed
 draw gives another count, and when a run breaks or prints no figures. Each
 run's log and ``results.csv`` are in ``build/throughput``.
 
-The 12 listed draws idle 3 to 93 cycles, 4 at Q = 4 and 8 at Q = 10
+The 11 listed draws idle 1 to 93 cycles, 4 at Q = 4 and 7 at Q = 10
 (runs/051). In each idle episode no slice held a packet complete for 30
 cycles when it began, so the stream had started a packet whose lines had
 not all arrived.

@@ -5,7 +5,7 @@ The workload run passed with the bench's default link, but other draws of the
 link idled. With random round trips of 4 to 200 cycles and 512 credits, 20 of
 64 draws at Q = 4 idled, by up to 37 cycles in 20,000. These are RTL runs of the bench,
 built in the simulator without optimization (``make throughput``) or with it
-(the 64-seed tables), at commits 7eb21b5 (before) and f0cb5e4 (after).
+(the 64-seed tables), at commits 7eb21b5 (before), f0cb5e4 and 0e5700a.
 
 Cause
 -----
@@ -30,6 +30,13 @@ a cycle. The flag of a west slice returns through the east slice's
 feedthrough, so ``thru_in_back`` and ``thru_out_back`` grow to two bits. The
 latency run gives 11, 11, 12 and 11 cycles as before, and all twelve runs pass.
 
+The flag was first computed from the heads after this cycle and the next
+select (f0cb5e4). The top's layout then missed 1,000 ps by 69.2 ps into the
+flag's flip-flops and by 35.0 ps into ``mux_select``, whose nets the flag's
+logic loaded, so the flag now comes from the arbiter's registers, a cycle
+later (0e5700a). The top then routed at -0.4 ps, on the scan outputs of
+slice 0, which the layout flow's scan stitching now mends (18acccd).
+
 Three other rules for the flag were run on the same draws and not kept:
 
 .. list-table::
@@ -52,7 +59,7 @@ Three other rules for the flag were run on the same draws and not kept:
      - 11 / 39 (b)
      - 8 / 36 (b)
      - 7 fail
-   * - no other slice offers a complete packet, and no packet of another slice goes on (kept)
+   * - no other slice offers a complete packet, and no packet of another slice goes on (kept, registered a cycle later since 0e5700a)
      - 7 / 147
      - 43 / 162
      - 1 fail
@@ -67,10 +74,11 @@ Result
 ------
 
 Workload draws, 20,000 cycles from 4,000 cycles after the enable, 64 seeds
-each. Idle draws / idle cycles:
+each, before the change and with the flag of f0cb5e4. Idle draws / idle
+cycles:
 
 ===================================  ==========  ==========
-link                                 before      after
+link                                 before      f0cb5e4
 ===================================  ==========  ==========
 Q = 4, round trip 4 to 200, random   20 / 428    7 / 147
 Q = 10, round trip 4 to 200, random  18 / 386    13 / 190
@@ -79,34 +87,40 @@ Q = 10, 200 fixed, in order          38 / 947    46 / 799
 ===================================  ==========  ==========
 
 The default workload run over 64 seeds idles on 9 before (134 cycles) and 10
-after (170); seed 1, the bench's default, gives none either way (61.42 GB/s).
+with the flag of f0cb5e4 (170); seed 1, the bench's default, gives none
+either way (61.42 GB/s), nor with the flag as kept.
 
 ``make throughput`` runs 16 random and 8 fixed draws at each size:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 35 45
+   :widths: 16 24 30 30
 
    * - draws
      - before (7eb21b5)
-     - after (f0cb5e4)
+     - flag of f0cb5e4
+     - flag as kept (0e5700a)
    * - Q = 4 random
      - 4 idle, 88 cycles
      - 1 idle (seed 7, 19 cycles)
+     - none
    * - Q = 4 fixed
      - 4 idle, 16 cycles
      - 3 idle (seeds 2, 3 and 5, 3 cycles each)
+     - 4 idle (seeds 1, 2, 5 and 8, 1 to 4 cycles)
    * - Q = 10 random
      - 4 idle, 75 cycles
+     - 1 idle (seed 14, 14 cycles)
      - 1 idle (seed 14, 14 cycles)
    * - Q = 10 fixed
      - 3 idle, 25 cycles
      - 7 idle (seeds 1 to 3 and 5 to 8, 3 to 93 cycles)
+     - 6 idle (seeds 1 to 3, 5, 6 and 8, 3 to 93 cycles)
 
-The twelve idle draws after the fix are the rows of
+The eleven idle draws with the flag as kept are the rows of
 ``tb/throughput_misses.csv``. The worst, Q = 10 fixed seed 6, gives 61.13
 GB/s at 960 MHz, or 63.70 GB/s at 1.0 GHz. At the first idle cycle of every
-idle episode in those draws, the bench's trace shows no packet that had been
+idle episode in those draws, with either flag, the bench's trace shows no packet that had been
 complete for 30 cycles in any slice: the stream had started a packet whose
 lines had not all arrived, and either waited for its late lines or found no
 first beat at the next packet's start. In seed 6, five lines of a 21-line
