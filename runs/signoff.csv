@@ -12,7 +12,7 @@ txg_req,excepted_endpoints,0
 txg_req,exceptions,2
 txg_req,hold_slack_ns,0.009392
 txg_req,period_ns,1.04167
-txg_req,power_mw,35.766
+txg_req,power_mw,35.7721
 txg_req,setup_slack_ns,0.077362
 txg_req,synth_cells,15412
 txg_req,timed_endpoints,18600
