@@ -102,50 +102,53 @@ partition's registers.
      - latest sink, FF
      - register spread, FF
    * - ``u_req``
-     - 365.0 ps
-     - 561.8 ps
-     - 17.2 ps
-     - 253.3 ps
-     - 384.8 ps
-     - 15.1 ps
+     - 353.7 ps
+     - 551.6 ps
+     - 27.4 ps
+     - 246.4 ps
+     - 375.8 ps
+     - 19.1 ps
    * - ``u_slice0``
-     - 310.4 ps
-     - 565.8 ps
-     - 34.3 ps
-     - 216.8 ps
-     - 382.8 ps
-     - 21.1 ps
+     - 303.0 ps
+     - 557.4 ps
+     - 35.4 ps
+     - 212.2 ps
+     - 386.4 ps
+     - 23.1 ps
    * - ``u_slice1``
-     - 294.8 ps
-     - 553.3 ps
-     - 34.3 ps
-     - 228.3 ps
-     - 396.5 ps
-     - 21.1 ps
+     - 284.8 ps
+     - 542.3 ps
+     - 35.4 ps
+     - 221.9 ps
+     - 398.3 ps
+     - 23.1 ps
    * - ``u_slice2``
-     - 316.4 ps
-     - 571.9 ps
-     - 34.3 ps
-     - 222.3 ps
-     - 388.3 ps
-     - 21.1 ps
+     - 308.8 ps
+     - 563.2 ps
+     - 35.4 ps
+     - 217.6 ps
+     - 391.8 ps
+     - 23.1 ps
    * - ``u_slice3``
-     - 294.4 ps
-     - 552.9 ps
-     - 34.3 ps
-     - 228.0 ps
-     - 396.1 ps
-     - 21.1 ps
+     - 284.2 ps
+     - 541.6 ps
+     - 35.4 ps
+     - 221.3 ps
+     - 397.6 ps
+     - 23.1 ps
 
 The figures are the same in both revisions and in both modes, because the
 ECO rounds change no clock tree cell (``make measure-flat`` and
-``make measure-flat-eco``, runs/047).
+``make measure-flat-eco``, runs/052).
 
-The latest sink of the block is reached at 571.9 ps at SS (396.5 ps at FF), within the 595 ps
-insertion limit, and the registers of the whole block spread over 57.3 ps at SS (30.8 ps at FF),
-within the 100 ps skew limit. The SRAMs are clocked about 45 ps ahead of
-their registers, to give their inputs hold margin, and are not counted in
-that spread. Counted with the registers, the spread is 108.4 ps at SS and 56.9 ps at FF, which is over the 100 ps limit at SS if the limit is read to cover the SRAMs.
+The latest sink of the block is reached at 563.2 ps at SS (398.3 ps at FF),
+within the 595 ps insertion limit, and the registers of the whole block
+spread over 61.0 ps at SS (33.9 ps at FF), within the 100 ps skew limit. The
+SRAMs are clocked about 45 ps ahead of their registers, to give their inputs
+hold margin, and are not counted in that spread. Counted with the
+registers, the spread was 108.4 ps at SS in release 1.0 (runs/047), which is
+over the 100 ps limit at SS if the limit is read to cover the SRAMs; it was
+not measured again on these layouts.
 
 Resets
 ------
@@ -289,15 +292,15 @@ command computes it.
      - IR drop, base
      - IR drop, 1.0 GHz
    * - ``txg_slice`` (each)
-     - 72.05 mW
-     - 73.84 mW
-     - 1.30% of its 1.5%
-     - 1.35% of its 1.5%
+     - 71.88 mW
+     - 73.38 mW
+     - 1.16% of its 1.5%
+     - 1.20% of its 1.5%
    * - ``txg_req``
-     - 35.77 mW
-     - 36.52 mW
-     - 1.03% of its 1.5%
-     - 1.07% of its 1.5%
+     - 35.62 mW
+     - 36.36 mW
+     - 0.65% of its 1.5%
+     - 0.68% of its 1.5%
    * - ``txg_top``, whole block
      - 345.4 mW
      - 354.4 mW

@@ -49,3 +49,9 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 050,f60d968,txg_slice,route,0.0,0.0,0.0,24,0,9010.4,52.4,make signoff as one command from an empty build folder; the layout of 047 (hand-off views equal but for GDS header dates); sign-off PASS at 960 MHz and at 1.0 GHz
 050,f60d968,txg_req,route,0.0,0.0,0.0,0,0,2988.8,54.1,make signoff as one command from an empty build folder; the layout of 047 (hand-off views equal but for GDS header dates); sign-off PASS at 960 MHz and at 1.0 GHz
 050,f60d968,txg_top,route,0.0,0.0,0.0,0,0,,,make signoff as one command from an empty build folder; the layout of 047 (hand-off views equal but for GDS header dates); sign-off OPEN on the ir tool item only at 960 MHz and at 1.0 GHz
+052,f0cb5e4,txg_top,route,-36.5,-36.5,0.0,0,0,,,first top with the start flag; scan_out[26] from slice 0's chain 11 misses 1000 ps (slice view 636-705 ps to the pin); the ECO round finds nothing to change there
+052,ba723b5,txg_top,route,-69.2,-339.0,0.0,0,0,,,slice with 40% left to the top on scan outputs; the flag's flip-flops fed from the arbiter's next-state logic miss by 69.2 ps and mux_select by 35.0 ps
+052,0e5700a,txg_top,route,-0.4,-0.4,0.0,0,0,,,flag from the arbiter's registers; slice 0's scan_out[10] to scan_out[25] misses by 0.4 ps also after the ECO round
+052,18acccd,txg_slice,route,0.0,0.0,0.0,5,0,9043.1,52.5,chains end on the flop nearest their scan output; SS setup +13.3 ps at 1000 ps; the ECO round changes nothing
+052,18acccd,txg_req,route,0.0,0.0,0.0,0,0,2986.2,54.1,chains end on the flop nearest their scan output; SS setup +38.9 ps at 1000 ps; the ECO round changes nothing
+052,18acccd,txg_top,route,0.0,0.0,0.0,0,0,,,SS setup +45.8 ps and FF hold +10.5 ps at 1000 ps; the ECO round changes 4 cells (0.01%)

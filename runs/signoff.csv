@@ -5,72 +5,72 @@ txg_req,bench_latency_one_line_cycles,11
 txg_req,bench_latency_short_cycles,11
 txg_req,bench_stream_gbps,61.42
 txg_req,bench_stream_idle_cycles,0
-txg_req,cell_area_um2,2988.8
+txg_req,cell_area_um2,2986.23
 txg_req,core_area_um2,13430.9
 txg_req,die_area_um2,13946.1
 txg_req,excepted_endpoints,0
 txg_req,exceptions,2
-txg_req,hold_slack_ns,0.009392
+txg_req,hold_slack_ns,0.011027
 txg_req,period_ns,1.04167
-txg_req,power_mw,35.7721
-txg_req,setup_slack_ns,0.077362
+txg_req,power_mw,35.6157
+txg_req,setup_slack_ns,0.083991
 txg_req,synth_cells,15412
 txg_req,timed_endpoints,18600
-txg_req,wire_length_um,139127
+txg_req,wire_length_um,140311
 txg_req_eco,bench_latency_24_lines_cycles,11
 txg_req_eco,bench_latency_24_lines_offset_cycles,12
 txg_req_eco,bench_latency_one_line_cycles,11
 txg_req_eco,bench_latency_short_cycles,11
 txg_req_eco,bench_stream_gbps,64
 txg_req_eco,bench_stream_idle_cycles,0
-txg_req_eco,cell_area_um2,2988.8
+txg_req_eco,cell_area_um2,2986.23
 txg_req_eco,core_area_um2,13430.9
 txg_req_eco,die_area_um2,13946.1
 txg_req_eco,excepted_endpoints,0
 txg_req_eco,exceptions,2
-txg_req_eco,hold_slack_ns,0.009392
+txg_req_eco,hold_slack_ns,0.011027
 txg_req_eco,period_ns,1
-txg_req_eco,power_mw,36.5231
-txg_req_eco,setup_slack_ns,0.066945
+txg_req_eco,power_mw,36.3631
+txg_req_eco,setup_slack_ns,0.048601
 txg_req_eco,synth_cells,15412
 txg_req_eco,timed_endpoints,18600
-txg_req_eco,wire_length_um,139127
+txg_req_eco,wire_length_um,140311
 txg_slice,bench_latency_24_lines_cycles,11
 txg_slice,bench_latency_24_lines_offset_cycles,12
 txg_slice,bench_latency_one_line_cycles,11
 txg_slice,bench_latency_short_cycles,11
 txg_slice,bench_stream_gbps,61.42
 txg_slice,bench_stream_idle_cycles,0
-txg_slice,cell_area_um2,9010.43
+txg_slice,cell_area_um2,9043.14
 txg_slice,core_area_um2,41215.6
 txg_slice,die_area_um2,42115.3
 txg_slice,excepted_endpoints,0
 txg_slice,exceptions,2
-txg_slice,hold_slack_ns,0.009158
+txg_slice,hold_slack_ns,0.006847
 txg_slice,period_ns,1.04167
-txg_slice,power_mw,72.0496
-txg_slice,setup_slack_ns,0.010243
-txg_slice,synth_cells,41403
-txg_slice,timed_endpoints,60008
-txg_slice,wire_length_um,1.04429e+06
+txg_slice,power_mw,71.8763
+txg_slice,setup_slack_ns,0.020602
+txg_slice,synth_cells,41784
+txg_slice,timed_endpoints,60018
+txg_slice,wire_length_um,1.04218e+06
 txg_slice_eco,bench_latency_24_lines_cycles,11
 txg_slice_eco,bench_latency_24_lines_offset_cycles,12
 txg_slice_eco,bench_latency_one_line_cycles,11
 txg_slice_eco,bench_latency_short_cycles,11
 txg_slice_eco,bench_stream_gbps,64
 txg_slice_eco,bench_stream_idle_cycles,0
-txg_slice_eco,cell_area_um2,9010.44
+txg_slice_eco,cell_area_um2,9043.14
 txg_slice_eco,core_area_um2,41215.6
 txg_slice_eco,die_area_um2,42115.3
 txg_slice_eco,excepted_endpoints,0
 txg_slice_eco,exceptions,2
-txg_slice_eco,hold_slack_ns,0.008759
+txg_slice_eco,hold_slack_ns,0.006847
 txg_slice_eco,period_ns,1
-txg_slice_eco,power_mw,73.8411
-txg_slice_eco,setup_slack_ns,0.001882
-txg_slice_eco,synth_cells,41403
-txg_slice_eco,timed_endpoints,60008
-txg_slice_eco,wire_length_um,1.04426e+06
+txg_slice_eco,power_mw,73.3778
+txg_slice_eco,setup_slack_ns,0.010185
+txg_slice_eco,synth_cells,41784
+txg_slice_eco,timed_endpoints,60018
+txg_slice_eco,wire_length_um,1.04218e+06
 txg_top,bench_latency_24_lines_cycles,11
 txg_top,bench_latency_24_lines_offset_cycles,12
 txg_top,bench_latency_one_line_cycles,11
