@@ -215,8 +215,9 @@ routed level are covered from the first full layout pass on.
        the netlist is frozen.
      - ``+test=workload`` and the sign-off goal
        ``bench_stream_idle_cycles`` (at most 0). The default run has no idle
-       cycle at Q = 4 (61.42 GB/s); 4 of 40 other link seeds still have some
-       (runs/003-idle-cycles.rst).
+       cycle at Q = 4 (61.42 GB/s); ``make throughput`` runs 48 other draws
+       of the link, of which 11 still idle, as ``tb/throughput_misses.csv``
+       lists (runs/051).
    * - R2-4
      - Nothing before the freeze showed that 1.0 GHz could be reached within
        the ECO limits (3% of instances, no flop added).
