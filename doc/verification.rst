@@ -251,6 +251,12 @@ The sign-off command's own runs of bench, coverage and mutants on commit
 b7ce29c, which has this bench, drew the same mutants and caught 27 of 30 and
 20 of 20 in the slice, 28 of 30 and 20 of 20 in the request partition, and
 28 of 30 and 18 of 20 at the top (90%, 100%, 93%, 100%, 93% and 90%).
+
+With the start flag (0e5700a) the slice's draw changed, and its sign-off
+runs (runs/052) caught 25 of 30, below the bar of 26, and 19 and 20 of 20 in
+control logic; the request partition's caught 27 and 28 of 30 and 20 of 20.
+The slice's rows below give the survivors of that draw, run by hand on the
+present bench, and the miss stands in ``signoff/pending``.
 Mutants that survive change only what the specification leaves free, or are
 equivalent to the design. ``make prove-mutants`` runs the formal proofs named
 below on the frozen RTL (about 11 minutes on one core), and each proof fails
@@ -265,20 +271,23 @@ mutants within its budget.
      - survivor
      - present bench
    * - txg_slice
-     - ``txg_slice_sched.sv:153``, ``past_complete`` stuck at 1 in the complete flag of the framed queue
-     - Survives. The next packet of the framed queue counts as complete, so it can go ahead of another queue's packet of the slice. Only the order of the slice's queues changes, which *Interface and registers*, section Stream, leaves free ("The order of packets from different queues is free").
+     - ``txg_slice_sched.sv:161``, ``past_complete`` stuck at 1 in the complete flag of the framed queue
+     - Survives. The next packet of the framed queue counts as complete, so it can go ahead of another queue's packet of the slice, or start while the top's flag is low. Only the order of the slice's queues changes, which *Interface and registers*, section Stream, leaves free ("The order of packets from different queues is free"). No workload draw tried idles on it.
+   * - txg_slice
+     - ``txg_slice_sched.sv:199``, bit 3 of ``offered`` stuck at 0 in the pick of any packet after the last choice
+     - Survives. Queue 3 of the slice starts an incomplete packet only when no lower queue offers one, which changes only the order of the slice's queues.
    * - txg_slice
      - ``txg_slice_framer.sv:380``, bit 3 of ``packets_ahead`` stuck at 0
-     - Equivalent, proved. ``formal/framer_ahead`` (k-induction, 2 s) bounds ``packets_ahead`` to 7 under the head loop's timing, which ``formal/slots_framing`` (3 s) proves of ``txg_slice_slots``. A limit of 6 fails at step 8, so the bound is reached.
+     - Equivalent, proved. ``formal/framer_ahead`` (k-induction, 2 s) bounds ``packets_ahead`` to 7 under the head loop's timing, which ``formal/slots_framing`` (3 s) proves of ``txg_slice_slots``. A limit of 6 fails at step 8, so the bound is reached. ``make prove-mutants`` passes on the present RTL.
    * - txg_slice
-     - ``txg_slice_sched.sv:128``, bit 339 of ``after_found`` inverted
+     - ``txg_slice_sched.sv:136``, bit 339 of ``after_found`` inverted
      - Survives. The look past the framed packet is wrong while the head is at ring index 19. This changes which packet of the slice goes next, which section Stream leaves free, and delays a start by a cycle, which only the Throughput paragraph bounds.
    * - txg_slice
-     - ``txg_slice_sched.sv:130``, bit 162 of ``after_valid`` inverted
-     - Caught by workload, with 27 idle cycles in the window.
+     - ``txg_slice_sched.sv:138``, bit 162 of ``after_valid`` inverted
+     - Survives the twelve runs. The fixed in-order draw of ``make throughput`` at Q = 4, seed 6, which the design keeps at full rate, idles 8 cycles on it.
    * - txg_slice
      - ``txg_slice_framer.sv:257``, ``!beat_valid`` stuck at 0 in the pack enable (control)
-     - Caught by workload, with 9 idle cycles in the window.
+     - Survives the twelve runs. The same draw idles 4 cycles on it.
    * - txg_req
      - ``txg_req_gen.sv:180``, bit 9 of ``open & eligible`` stuck at 1
      - Caught by workload, with 35 idle cycles in the window. The queue pointer never moves, so new packets always start on the lowest eligible queue.
