@@ -302,18 +302,18 @@ command computes it.
      - 0.65% of its 1.5%
      - 0.68% of its 1.5%
    * - ``txg_top``, whole block
-     - 345.4 mW
-     - 354.4 mW
-     - top grid 0.227% under the partitions and 0.831% at its own cells,
+     - 345.8 mW
+     - not measured on these layouts
+     - top grid 0.226% under the partitions and 0.731% at its own cells,
        of its 1.5%
-     - top grid 0.232% under the partitions and 0.865% at its own cells, of its 1.5%
+     - not measured on these layouts
 
 The SRAMs count at their specified power (5 mW for the 256x128, 4 mW for
 each 64x256 and 3 mW for each 256x64), so the figures are estimates. The
 top grid's figures come from ``make measure-ir``, which spreads each
 partition's power over its straps; see Known misses for the sign-off
-check's own reading. The base's top figure is that of its release run
-(runs/049), the revision's that of its run in runs/047.
+check's own reading. The figures are those of runs/052; the revision's top
+run had not ended when they were written.
 
 Port timing
 -----------
@@ -453,10 +453,10 @@ Known misses
 ------------
 
 - The sign-off command's IR check at the top loads each partition's whole
-  current at the column of its centre node and reads 2.82% on VDD and 3.13%
+  current at the column of its centre node and reads 2.81% on VDD and 3.12%
   on VSS there, against the top's 1.5% share. With each partition's power
-  spread over its straps, the top's grid drops at most 0.227% under the
-  partitions and 0.831% at its own cells (``make measure-ir``).
+  spread over its straps, the top's grid drops at most 0.226% under the
+  partitions and 0.731% at its own cells (``make measure-ir``, runs/052).
 - The SRAMs are clocked about 45 ps ahead of their registers. Counted with
   the registers, the spread is 108.4 ps at SS.
 - Full rate is not reached on every draw of the link. Of 48 workload draws

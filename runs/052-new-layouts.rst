@@ -59,13 +59,23 @@ configuration          cores  time           verdict
 ``txg_req``            3      10:41 - 11:38  PASS
 ``txg_req_eco``        3      10:46 - 11:42  PASS
 ``txg_slice_eco``      3      10:49 - 12:22  FAIL, on ``mutants`` and ``frozen``
-``txg_top``            13     from 12:26     see the README
+``txg_top``            13     12:26 - 13:56  FAIL on ``levels``, OPEN on ``ir``
+``txg_top_eco``        14     from 13:56     not ended when this was written
 =====================  =====  =============  ==========================================
 
 The four partition runs went side by side, beside the top's layout and
 its ECO round, with at most 33.6 GB in use. The own checks (``make
 signoff-own``) ran beside the slice's revision, and the top's base run
 started beside their last steps.
+
+The top's base run passed 27 checks: setup +84.1 ps and hold +10.0 ps at
+960 MHz through the partitions' views, 345.8 mW, mutants 27 of 30 and 18 of
+20, DRC on 570 of 2,850 windows. ``levels`` failed because it reads the
+slice's whole run, which failed on the mutant bar before the row in
+``signoff/pending`` was added. ``ir`` reads 2.81% on VDD and 3.12% on VSS at
+slice 1's centre node, as in release 1.0, and stays the tool item that it
+was; ``make measure-ir`` gives 0.226% under the partitions and 0.731% at the
+top's own cells.
 
 ``frozen`` of ``txg_slice_eco`` ended in an error, "frozen.start is the final
 layout itself": the slice's round changed nothing, so its DEF equals the
