@@ -303,17 +303,17 @@ command computes it.
      - 0.68% of its 1.5%
    * - ``txg_top``, whole block
      - 345.8 mW
-     - not measured on these layouts
+     - 352.2 mW
      - top grid 0.226% under the partitions and 0.731% at its own cells,
        of its 1.5%
-     - not measured on these layouts
+     - top grid 0.231% under the partitions and 0.760% at its own cells,
+       of its 1.5%
 
 The SRAMs count at their specified power (5 mW for the 256x128, 4 mW for
 each 64x256 and 3 mW for each 256x64), so the figures are estimates. The
 top grid's figures come from ``make measure-ir``, which spreads each
 partition's power over its straps; see Known misses for the sign-off
-check's own reading. The figures are those of runs/052; the revision's top
-run had not ended when they were written.
+check's own reading. The figures are those of runs/052.
 
 Port timing
 -----------

@@ -60,7 +60,7 @@ configuration          cores  time           verdict
 ``txg_req_eco``        3      10:46 - 11:42  PASS
 ``txg_slice_eco``      3      10:49 - 12:22  FAIL, on ``mutants`` and ``frozen``
 ``txg_top``            13     12:26 - 13:56  FAIL on ``levels``, OPEN on ``ir``
-``txg_top_eco``        14     from 13:56     not ended when this was written
+``txg_top_eco``        14     13:56 - 15:25  FAIL on ``levels``, OPEN on ``ir``
 =====================  =====  =============  ==========================================
 
 The four partition runs went side by side, beside the top's layout and
@@ -76,6 +76,12 @@ slice's whole run, which failed on the mutant bar before the row in
 slice 1's centre node, as in release 1.0, and stays the tool item that it
 was; ``make measure-ir`` gives 0.226% under the partitions and 0.731% at the
 top's own cells.
+
+The top's revision run passed 28 checks: setup +63.3 ps and hold +10.1 ps at
+1.0 GHz, 352.2 mW, mutants 28 of 30 and 18 of 20, its frozen check on the
+round's 4 changes. ``levels`` failed on the slice revision's run, and
+``ir`` reads 2.87% and 3.19% at slice 1's node; ``make measure-ir-eco``
+gives 0.231% and 0.760%.
 
 ``frozen`` of ``txg_slice_eco`` ended in an error, "frozen.start is the final
 layout itself": the slice's round changed nothing, so its DEF equals the
