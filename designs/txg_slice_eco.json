@@ -55,7 +55,7 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=6 +rtt=200:200 +credits=400 +warmup=4000 +window=20000",
       "+test=latency",
       "+test=retry",
       "+test=errors",
