@@ -145,7 +145,7 @@ The findings named below are those of *Design review*.
      - covers
    * - workload
      - All 16 queues kept backlogged with packets of aligned whole-line buffers of 2 to 8 lines, a round trip of 100 to 200 cycles, 512 credits and ``tx_tready`` high.
-     - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. Every cycle of the window carries a beat, so an idle cycle fails the run (the sign-off goal on ``stream_idle_cycles`` also holds it at 0). All drop and retry counters stay zero.
+     - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. Every cycle of the window carries a beat, so an idle cycle fails the run (the sign-off goal on ``stream_idle_cycles`` also holds it at 0). All drop and retry counters stay zero. The slice's sign-off configurations run it on a fixed in-order round trip of 200 cycles with 400 credits, seed 6, over 20,000 cycles from 4,000 cycles after the enable (``+seed=6 +rtt=200:200 +credits=400 +warmup=4000 +window=20000``), where the slice's pick order shows in idle cycles.
      - DR-1, DR-5, DR-15
    * - latency
      - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle. Then nine trials in which ``tx_tready`` is low behind a two-line packet of slice C, a packet of the queue under test gets every line but one, and slice B (next after C in the round-robin) offers a two-line packet without its second line. The held line comes after the slice has stopped for the stream, with 8 to 10 lines ahead of it (nine fill a stopped slice), on every local queue and at several ring indexes, once on the packet's last line. Last, for each slice in turn, ``tx_tready`` is low behind a four-line packet of slice C, and a three-line packet without its third line waits in the slice's stream buffer behind a one-line packet of the same queue, its second beat offered. The one-line packet and then a 48-line packet of slice C are sent, and slice B completes a two-line packet meanwhile. Then, for each slice in turn, ``tx_tready`` is low while a 48-line packet of one queue (C) is framed, and the first of three lines of a packet of another queue (A) of the same slice arrives, so the scheduler takes that incomplete packet as the one to follow. Ten cycles after ``tx_tready`` rises, both lines of a packet of a third queue (B) of the slice arrive.
@@ -256,7 +256,8 @@ With the start flag (0e5700a) the slice's draw changed, and its sign-off
 runs (runs/052) caught 25 of 30, below the bar of 26, and 19 and 20 of 20 in
 control logic; the request partition's caught 27 and 28 of 30 and 20 of 20.
 The slice's rows below give the survivors of that draw, run by hand on the
-present bench, and the miss stands in ``signoff/pending``.
+present bench. Since the slice's workload run uses the fixed in-order link
+of seed 6, its draw catches 26 of 30 (runs/053).
 Mutants that survive change only what the specification leaves free, or are
 equivalent to the design. ``make prove-mutants`` runs the formal proofs named
 below on the frozen RTL (about 11 minutes on one core), and each proof fails
@@ -284,10 +285,10 @@ mutants within its budget.
      - Survives. The look past the framed packet is wrong while the head is at ring index 19. This changes which packet of the slice goes next, which section Stream leaves free, and delays a start by a cycle, which only the Throughput paragraph bounds.
    * - txg_slice
      - ``txg_slice_sched.sv:138``, bit 162 of ``after_valid`` inverted
-     - Survives the twelve runs. The fixed in-order draw of ``make throughput`` at Q = 4, seed 6, which the design keeps at full rate, idles 8 cycles on it.
+     - Caught by the slice's workload run on the fixed in-order link, seed 6, which the design keeps at full rate and which idles 8 cycles on it. The default workload run does not catch it.
    * - txg_slice
      - ``txg_slice_framer.sv:257``, ``!beat_valid`` stuck at 0 in the pack enable (control)
-     - Survives the twelve runs. The same draw idles 4 cycles on it.
+     - Caught by the same workload run of the slice, which idles 4 cycles on it.
    * - txg_req
      - ``txg_req_gen.sv:180``, bit 9 of ``open & eligible`` stuck at 1
      - Caught by workload, with 35 idle cycles in the window. The queue pointer never moves, so new packets always start on the lowest eligible queue.

@@ -48,7 +48,7 @@ txg_slice,excepted_endpoints,0
 txg_slice,exceptions,2
 txg_slice,hold_slack_ns,0.006847
 txg_slice,period_ns,1.04167
-txg_slice,power_mw,71.8763
+txg_slice,power_mw,73.215
 txg_slice,setup_slack_ns,0.020602
 txg_slice,synth_cells,41784
 txg_slice,timed_endpoints,60018
@@ -66,7 +66,7 @@ txg_slice_eco,excepted_endpoints,0
 txg_slice_eco,exceptions,2
 txg_slice_eco,hold_slack_ns,0.006847
 txg_slice_eco,period_ns,1
-txg_slice_eco,power_mw,73.3778
+txg_slice_eco,power_mw,74.8811
 txg_slice_eco,setup_slack_ns,0.010185
 txg_slice_eco,synth_cells,41784
 txg_slice_eco,timed_endpoints,60018
