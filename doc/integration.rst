@@ -146,9 +146,10 @@ within the 595 ps insertion limit, and the registers of the whole block
 spread over 61.0 ps at SS (33.9 ps at FF), within the 100 ps skew limit. The
 SRAMs are clocked about 45 ps ahead of their registers, to give their inputs
 hold margin, and are not counted in that spread. Counted with the
-registers, the spread was 108.4 ps at SS in release 1.0 (runs/047), which is
-over the 100 ps limit at SS if the limit is read to cover the SRAMs; it was
-not measured again on these layouts.
+registers, the spread is 96.9 ps at SS and 57.4 ps at FF on these layouts
+(SRAM clock pins at 424.5 to 463.3 ps at SS, runs/053). In release 1.0 it was
+108.4 ps at SS (runs/047), over the 100 ps limit if the limit is read to
+cover the SRAMs.
 
 Resets
 ------
@@ -458,7 +459,7 @@ Known misses
   spread over its straps, the top's grid drops at most 0.226% under the
   partitions and 0.731% at its own cells (``make measure-ir``, runs/052).
 - The SRAMs are clocked about 45 ps ahead of their registers. Counted with
-  the registers, the spread is 108.4 ps at SS.
+  the registers, the spread is 96.9 ps at SS (runs/053).
 - Full rate is not reached on every draw of the link. Of 48 workload draws
   at Q = 4 and Q = 10, with random round trips of 4 to 200 cycles and with a
   fixed round trip of 200 cycles, 11 show idle cycles in the 20,000 cycles

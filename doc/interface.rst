@@ -227,7 +227,10 @@ Throughput. The engine takes one line in and sends one beat out per cycle,
 
 Full rate is not met on every draw of the link. The stream still idles
 where no slice holds a complete packet and a started packet waits for a
-late line, or the next packet's first beat is not yet at the arbiter. Over
+late line, or the next packet's first beat is not yet at the arbiter. A
+queue's ring holds 256/Q slots, so at Q = 10 a packet with more lines than
+its ring has free behind the queue's previous packet is requested in two
+parts, and the stream can wait for the second part. Over
 the 48 workload draws of *Verification* (16 with random round trips of 4 to
 200 cycles and 8 with a fixed round trip of 200 cycles, at Q = 4 and at
 Q = 10), 11 draws show idle cycles in the 20,000 cycles from 4,000 cycles
