@@ -209,7 +209,9 @@ run's log and ``results.csv`` are in ``build/throughput``.
 The 11 listed draws idle 1 to 93 cycles, 4 at Q = 4 and 7 at Q = 10
 (runs/051). In each idle episode no slice held a packet complete for 30
 cycles when it began, so the stream had started a packet whose lines had
-not all arrived.
+not all arrived. ``+trace_idle`` prints the open packet and the complete
+packets of each slice at every idle cycle of the window, which is how
+runs/053 traced two of the draws.
 
 Known gaps
 ----------
