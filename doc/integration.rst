@@ -293,19 +293,19 @@ command computes it.
      - IR drop, base
      - IR drop, 1.0 GHz
    * - ``txg_slice`` (each)
-     - 71.88 mW
-     - 73.38 mW
-     - 1.16% of its 1.5%
-     - 1.20% of its 1.5%
+     - 73.22 mW
+     - 74.88 mW
+     - 1.25% of its 1.5%
+     - 1.30% of its 1.5%
    * - ``txg_req``
      - 35.62 mW
      - 36.36 mW
      - 0.65% of its 1.5%
      - 0.68% of its 1.5%
    * - ``txg_top``, whole block
-     - 345.8 mW
+     - 351.1 mW
      - 352.2 mW
-     - top grid 0.226% under the partitions and 0.731% at its own cells,
+     - top grid 0.230% under the partitions and 0.731% at its own cells,
        of its 1.5%
      - top grid 0.231% under the partitions and 0.760% at its own cells,
        of its 1.5%
@@ -314,7 +314,9 @@ The SRAMs count at their specified power (5 mW for the 256x128, 4 mW for
 each 64x256 and 3 mW for each 256x64), so the figures are estimates. The
 top grid's figures come from ``make measure-ir``, which spreads each
 partition's power over its straps; see Known misses for the sign-off
-check's own reading. The figures are those of runs/052.
+check's own reading. The figures are those of runs/053, except the top's
+at 1.0 GHz, which are those of runs/052. The slice's power comes from its
+own workload run, on the fixed in-order link (runs/053).
 
 Port timing
 -----------
@@ -454,10 +456,10 @@ Known misses
 ------------
 
 - The sign-off command's IR check at the top loads each partition's whole
-  current at the column of its centre node and reads 2.81% on VDD and 3.12%
+  current at the column of its centre node and reads 2.86% on VDD and 3.18%
   on VSS there, against the top's 1.5% share. With each partition's power
-  spread over its straps, the top's grid drops at most 0.226% under the
-  partitions and 0.731% at its own cells (``make measure-ir``, runs/052).
+  spread over its straps, the top's grid drops at most 0.230% under the
+  partitions and 0.731% at its own cells (``make measure-ir``, runs/053).
 - The SRAMs are clocked about 45 ps ahead of their registers. Counted with
   the registers, the spread is 96.9 ps at SS (runs/053).
 - Full rate is not reached on every draw of the link. Of 48 workload draws

@@ -50,6 +50,7 @@ configuration          cores  time           verdict
 =====================  =====  =============  ==========================
 ``txg_slice``          6      16:32 - 17:22  PASS, 28 checks
 ``txg_slice_eco``      6      16:32 - 17:22  PASS, 29 checks
+``txg_top``            14     17:23 - 18:51  OPEN on ``ir`` only, 28 checks
 =====================  =====  =============  ==========================
 
 Both slice runs caught 26 of 30 mutants and 20 of 20 in control logic. The
@@ -76,7 +77,14 @@ Timing did not change from runs/052. Power and IR drop rose (71.88 mW and
 since the configurations set no window, and in this run the 20,000 cycles at
 full rate are a larger share of it than in the default run.
 
-The two tops started again on these slice runs at 17:23, the base first.
+The top's base run passed ``levels`` on the slice run above, and every
+other check but ``ir``: setup +84.1 ps and hold +10.0 ps at 960 MHz through
+the partitions' views, as in runs/052, 351.1 mW with each slice at its run's
+73.22 mW (345.8 mW before), mutants 27 of 30 and 18 of 20, DRC on 570 of
+2,850 windows. ``ir`` reads 2.86% on VDD and 3.18% on VSS at slice 1's
+centre node (2.81% and 3.12% before, with the slices' lower power) and stays
+the tool item of ``signoff/pending``; ``make measure-ir`` gives 0.230% under
+the partitions and 0.731% at the top's own cells.
 
 Hold cells and SRAM clocks
 --------------------------

@@ -85,7 +85,7 @@ txg_top,exceptions,10
 txg_top,hold_slack_ns,0.010024
 txg_top,max_delays_ns,1
 txg_top,period_ns,1.04167
-txg_top,power_mw,345.774
+txg_top,power_mw,351.129
 txg_top,setup_slack_ns,0.084119
 txg_top,synth_cells,17405
 txg_top,timed_endpoints,34670
