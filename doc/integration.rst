@@ -304,19 +304,19 @@ command computes it.
      - 0.68% of its 1.5%
    * - ``txg_top``, whole block
      - 351.1 mW
-     - 352.2 mW
+     - 358.2 mW
      - top grid 0.230% under the partitions and 0.731% at its own cells,
        of its 1.5%
-     - top grid 0.231% under the partitions and 0.760% at its own cells,
+     - top grid 0.236% under the partitions and 0.760% at its own cells,
        of its 1.5%
 
 The SRAMs count at their specified power (5 mW for the 256x128, 4 mW for
 each 64x256 and 3 mW for each 256x64), so the figures are estimates. The
 top grid's figures come from ``make measure-ir``, which spreads each
 partition's power over its straps; see Known misses for the sign-off
-check's own reading. The figures are those of runs/053, except the top's
-at 1.0 GHz, which are those of runs/052. The slice's power comes from its
-own workload run, on the fixed in-order link (runs/053).
+check's own reading. The figures are those of runs/053, and the request
+partition's those of runs/052. The slice's power comes from its own workload
+run, on the fixed in-order link.
 
 Port timing
 -----------

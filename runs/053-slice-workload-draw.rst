@@ -51,6 +51,7 @@ configuration          cores  time           verdict
 ``txg_slice``          6      16:32 - 17:22  PASS, 28 checks
 ``txg_slice_eco``      6      16:32 - 17:22  PASS, 29 checks
 ``txg_top``            14     17:23 - 18:51  OPEN on ``ir`` only, 28 checks
+``txg_top_eco``        14     18:52 - 20:21  OPEN on ``ir`` only, 29 checks
 =====================  =====  =============  ==========================
 
 Both slice runs caught 26 of 30 mutants and 20 of 20 in control logic. The
@@ -85,6 +86,12 @@ the partitions' views, as in runs/052, 351.1 mW with each slice at its run's
 centre node (2.81% and 3.12% before, with the slices' lower power) and stays
 the tool item of ``signoff/pending``; ``make measure-ir`` gives 0.230% under
 the partitions and 0.731% at the top's own cells.
+
+The top's revision run passed the same checks and ``frozen``: setup +63.3 ps
+and hold +10.1 ps at 1.0 GHz, 358.2 mW (352.2 mW before), mutants 28 of 30
+and 18 of 20. ``ir`` reads 2.93% and 3.25% at the same node; ``make
+measure-ir-eco`` gives 0.236% and 0.760%. The request partition's runs of
+runs/052 stand, since its RTL, layout and bench did not change.
 
 Hold cells and SRAM clocks
 --------------------------

@@ -104,7 +104,7 @@ txg_top_eco,exceptions,10
 txg_top_eco,hold_slack_ns,0.010119
 txg_top_eco,max_delays_ns,1
 txg_top_eco,period_ns,1
-txg_top_eco,power_mw,352.213
+txg_top_eco,power_mw,358.226
 txg_top_eco,setup_slack_ns,0.063346
 txg_top_eco,synth_cells,17405
 txg_top_eco,timed_endpoints,34670
