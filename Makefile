@@ -84,8 +84,9 @@ test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 # Workload draws at Q = 4 and Q = 10, with random round trips of 4 to 200
-# cycles and a fixed in-order round trip of 200 cycles, each failing on an
-# idle cycle in its window unless tb/throughput_misses.csv lists it
+# cycles and a fixed in-order round trip of 200 cycles, from the least-loaded
+# source and from a source that presents every queue's descriptors in random
+# order, each failing on an idle cycle in its window
 throughput:
 	python3 scripts/throughput.py
 

@@ -13,14 +13,15 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PACKAGE_LINE = re.compile(r"^(\s*localparam int QUEUES_PER_SLICE\s*=\s*)(\d+)(;)", re.M)
-MISSES = os.path.join(ROOT, "tb", "throughput_misses.csv")
 
-# link draws and the measured window
+# link draws, descriptor sources and the measured window
 MODES = {
     "random": ["+rtt=4:200", "+credits=512"],
     "fixed": ["+rtt=200:200", "+credits=400"],
 }
+SOURCES = ["least", "random"]
 WINDOW = ["+warmup=4000", "+window=20000"]
+WINDOW_CYCLES = 20000
 
 # The bench is built without optimization: the build takes 2 minutes in
 # place of 8, and a run 12 seconds in place of 2.
@@ -94,9 +95,9 @@ def judge(output):
     }
 
 
-def run(binary, queues, mode, seed, work):
-    name = f"q{queues}_{mode}_{seed}"
-    args = [binary, "+test=workload", f"+seed={seed}"] + MODES[mode] + WINDOW
+def run(binary, queues, source, mode, seed, work):
+    name = f"q{queues}_{source}_{mode}_{seed}"
+    args = [binary, "+test=workload", f"+seed={seed}", f"+source={source}"] + MODES[mode] + WINDOW
     try:
         result = subprocess.run(args, cwd=ROOT, capture_output=True, text=True, timeout=900)
         output = result.stdout + result.stderr
@@ -104,49 +105,23 @@ def run(binary, queues, mode, seed, work):
         output = "BENCH FAIL time-out after 900 s\n"
     with open(os.path.join(work, name + ".log"), "w") as file:
         file.write(output)
-    return dict(queues=queues, mode=mode, seed=seed, **judge(output))
+    return dict(queues=queues, source=source, mode=mode, seed=seed, **judge(output))
 
 
-def read_misses(path):
-    misses = {}
-    with open(path) as file:
-        for row in csv.DictReader(line for line in file if not line.startswith("#")):
-            key = (int(row["queues"]), row["mode"], int(row["seed"]))
-            misses[key] = int(row["idle_cycles"])
-    return misses
-
-
-def compare(results, misses):
-    """Return the problems: broken runs, new idle cycles and changed misses."""
-    problems = []
-    for result in results:
-        key = (result["queues"], result["mode"], result["seed"])
-        name = "Q = {} {} seed {}".format(*key)
-        idle = result["idle_cycles"]
-        if result["broken"]:
-            problems.append(f"{name}: {result['broken']}")
-        elif key in misses and idle != misses[key]:
-            problems.append(f"{name}: {idle} idle cycles, the list of misses gives {misses[key]}")
-        elif key not in misses and idle != 0:
-            problems.append(f"{name}: {idle} idle cycles, not on the list of misses")
-    drawn = {(r["queues"], r["mode"], r["seed"]) for r in results}
-    for key in sorted(set(misses) - drawn):
-        problems.append("Q = {} {} seed {}: on the list of misses but not drawn".format(*key))
-    return problems
+def rate(idle, megahertz):
+    """Return the stream rate in GB/s over the window with the given idle cycles."""
+    return 64 * (WINDOW_CYCLES - idle) / WINDOW_CYCLES * megahertz / 1000
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--queues", type=int, nargs="+", default=[4, 10], help="queues per slice")
+    parser.add_argument("--sources", nargs="+", default=SOURCES, choices=SOURCES, help="descriptor sources")
     parser.add_argument("--random", type=int, default=16, help="draws with round trips of 4 to 200 cycles")
-    parser.add_argument("--fixed", type=int, default=8, help="draws with a fixed round trip of 200 cycles")
-    parser.add_argument("--jobs", type=int, default=8)
-    parser.add_argument("--misses", default=MISSES, help="draws known to idle, with their idle cycles")
+    parser.add_argument("--fixed", type=int, default=16, help="draws with a fixed round trip of 200 cycles")
+    parser.add_argument("--jobs", type=int, default=12)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "throughput"))
     options = parser.parse_args()
-    misses = read_misses(options.misses) if options.misses else {}
-    misses = {key: idle for key, idle in misses.items() if key[0] in options.queues
-              and key[2] <= (options.random if key[1] == "random" else options.fixed)}
 
     # build each size, side by side
     binaries = {}
@@ -158,33 +133,41 @@ def main():
             binaries[queues] = future.result()
 
     # run the draws
-    draws = [(q, mode, seed) for q in options.queues
+    draws = [(q, source, mode, seed) for q in options.queues for source in options.sources
              for mode, count in (("random", options.random), ("fixed", options.fixed))
              for seed in range(1, count + 1)]
     results = []
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
-        futures = [pool.submit(run, binaries[q], q, mode, seed, os.path.join(options.work, f"q{q}"))
-                   for q, mode, seed in draws]
+        futures = [pool.submit(run, binaries[q], q, source, mode, seed, os.path.join(options.work, f"q{q}"))
+                   for q, source, mode, seed in draws]
         for future in concurrent.futures.as_completed(futures):
             result = future.result()
             results.append(result)
-            print(f"throughput: Q = {result['queues']} {result['mode']} seed {result['seed']}: "
-                  f"{result['idle_cycles']} idle cycles, {result['gbps']} GB/s {result['broken']}", flush=True)
+            print(f"throughput: Q = {result['queues']} {result['source']} source, {result['mode']} link, "
+                  f"seed {result['seed']}: {result['idle_cycles']} idle cycles, {result['gbps']} GB/s "
+                  f"{result['broken']}", flush=True)
 
-    # write the table and judge it against the list of misses
-    results.sort(key=lambda r: (r["queues"], r["mode"], r["seed"]))
+    # write the table and judge every draw on its idle cycles
+    results.sort(key=lambda r: (r["queues"], r["source"], r["mode"], r["seed"]))
     table = os.path.join(options.work, "results.csv")
     with open(table, "w", newline="") as file:
         writer = csv.DictWriter(file, fieldnames=list(results[0]))
         writer.writeheader()
         writer.writerows(results)
-    idle_draws = [r for r in results if r["idle_cycles"]]
-    print(f"throughput: {len(results) - len(idle_draws)} of {len(results)} draws without an idle cycle, "
-          f"{sum(r['idle_cycles'] or 0 for r in results)} idle cycles in all, table in {table}")
-    problems = compare(results, misses)
+    problems = []
+    for result in results:
+        name = "Q = {queues} {source} source, {mode} link, seed {seed}".format(**result)
+        if result["broken"]:
+            problems.append(f"{name}: {result['broken']}")
+        elif result["idle_cycles"]:
+            problems.append(f"{name}: {result['idle_cycles']} idle cycles")
+    worst = max((r["idle_cycles"] or 0) for r in results)
+    print(f"throughput: {sum(1 for r in results if r['idle_cycles'] == 0)} of {len(results)} draws "
+          f"without an idle cycle, the worst {worst} idle cycles "
+          f"({rate(worst, 960):.2f} GB/s at 960 MHz, {rate(worst, 1000):.2f} GB/s at 1.0 GHz), table in {table}")
     for problem in problems:
         print(f"throughput: FAIL {problem}")
-    print(f"throughput: {'FAIL' if problems else 'PASS'}, {len(misses)} listed misses")
+    print(f"throughput: {'FAIL' if problems else 'PASS'}")
     return 1 if problems else 0
 
 

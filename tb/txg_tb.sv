@@ -480,6 +480,7 @@ module txg_tb;
   longint window_end     = -1;
   longint window_bytes   = 0;
   longint window_idle    = 0;
+  longint window_no_request = 0;
   realtime window_t0     = 0;
   realtime window_t1     = 0;
   longint beats_seen     = 0;
@@ -962,6 +963,7 @@ module txg_tb;
       if (window_start >= 0 && cycle == window_start) window_t0 = $realtime;
       if (window_end >= 0 && cycle == window_end) window_t1 = $realtime;
       if (window_start >= 0 && cycle >= window_start && cycle < window_end) begin
+        if (d2h_valid !== 1'b1) window_no_request++;
         if (taken) window_bytes += $countones(tx_tkeep);
         else begin
           window_idle++;
@@ -1198,6 +1200,13 @@ module txg_tb;
     return n;
   endfunction
 
+  function automatic int waiting_descriptors(int queue);
+    int n = 0;
+    foreach (src_fifo[i]) if (src_fifo[i].queue == queue) n += src_fifo[i].desc.size();
+    foreach (src_active[i]) if (src_active[i].queue == queue) n += src_active[i].desc.size() - src_active[i].cursor;
+    return n;
+  endfunction
+
   function automatic int least_loaded_queue(bit only_slice, int slice);
     int best = -1, best_load = 0;
     for (int q = 0; q < NQ; q++) begin
@@ -1374,10 +1383,14 @@ module txg_tb;
   //   +warmup=N        the window starts N cycles after CTRL.ENABLE is
   //                    written (default: 1,200 cycles after the first beat)
   //   +window=N        length of the window in cycles (default 6,000)
+  //   +source=random   keep six descriptors or more waiting for every queue
+  //                    and present them in random order across the queues
+  //                    (default: least, packets for the least-loaded queue)
   task automatic run_workload();
     real gbps;
     int warmup = -1, length = 6000;
     string rtt;
+    string source_order;
     longint enabled_cycle;
     cfg_delay_min   = 100;
     cfg_delay_max   = 200;
@@ -1388,6 +1401,9 @@ module txg_tb;
     void'($value$plusargs("credits=%d", cfg_credit_pool));
     void'($value$plusargs("warmup=%d", warmup));
     void'($value$plusargs("window=%d", length));
+    if (!$value$plusargs("source=%s", source_order)) source_order = "least";
+    if (source_order != "least" && source_order != "random")
+      fail($sformatf("+source=%s is neither least nor random", source_order));
     if (cfg_delay_min < 4 || cfg_delay_max < cfg_delay_min || cfg_delay_max >= WHEEL - 8)
       fail($sformatf("round trip %0d:%0d is outside 4 to %0d cycles", cfg_delay_min, cfg_delay_max, WHEEL - 8));
     note($sformatf("round trip %0d to %0d cycles, %0d credits", cfg_delay_min, cfg_delay_max, cfg_credit_pool));
@@ -1397,12 +1413,23 @@ module txg_tb;
 
     // keep every queue backlogged with whole-line buffers
     workload_feed = 1;
-    fork
-      while (workload_feed) begin
-        while (src_fifo.size() < 64) push(aligned_packet(least_loaded_queue(0, 0), R));
-        core_cycles(4);
-      end
-    join_none
+    if (source_order == "random") begin
+      cfg_interleave = NQ;
+      fork
+        while (workload_feed) begin
+          for (int q = 0; q < NQ; q++)
+            while (waiting_descriptors(q) < 6) push(aligned_packet(q, R));
+          core_cycles(16);
+        end
+      join_none
+    end else begin
+      fork
+        while (workload_feed) begin
+          while (src_fifo.size() < 64) push(aligned_packet(least_loaded_queue(0, 0), R));
+          core_cycles(4);
+        end
+      join_none
+    end
 
     if (warmup >= 0) begin
       window_start = enabled_cycle + warmup;
@@ -1419,6 +1446,7 @@ module txg_tb;
     gbps = real'(window_bytes) / (window_t1 - window_t0);
     $display("FIGURE stream_gbps %0.2f", gbps);
     $display("FIGURE stream_idle_cycles %0d", window_idle);
+    $display("FIGURE request_idle_cycles %0d", window_no_request);
     note($sformatf("%0d bytes in %0.1f ns, %0d packets", window_bytes, window_t1 - window_t0, packets_seen));
     // Under this load the engine sustains one beat a cycle, so an idle cycle
     // in the window fails the run. The figures above are printed first, for
