@@ -26,6 +26,7 @@
     "rtl/txg_top_h2d.sv",
     "rtl/txg_top_desc.sv",
     "rtl/txg_top_slice_buffer.sv",
+    "rtl/txg_top_stock.sv",
     "rtl/txg_top_arbiter.sv",
     "rtl/txg_top_tx_out.sv",
     "rtl/txg_top_counter.sv",

@@ -66,6 +66,9 @@ module txg_req
   // descriptor checks to store
   logic [QUEUE_COUNT-1:0]  fifo_full;
   logic [QUEUE_COUNT-1:0]  fifo_nearly_full;
+  logic                    store_full;
+  logic                    store_nearly_full;
+  logic                    store_busy;
   logic                    arrive_valid;
   logic [5:0]              arrive_queue;
   logic                    store_valid;
@@ -164,6 +167,9 @@ module txg_req
     .desc_data         (desc_data),
     .fifo_full         (fifo_full),
     .fifo_nearly_full  (fifo_nearly_full),
+    .store_full        (store_full),
+    .store_nearly_full (store_nearly_full),
+    .store_busy        (store_busy),
     .arrive_valid      (arrive_valid),
     .arrive_queue      (arrive_queue),
     .store_valid       (store_valid),
@@ -202,6 +208,9 @@ module txg_req
     .discard_count     (discard_count),
     .fifo_full         (fifo_full),
     .fifo_nearly_full  (fifo_nearly_full),
+    .store_full        (store_full),
+    .store_nearly_full (store_nearly_full),
+    .store_busy        (store_busy),
     .has_complete      (has_complete),
     .head_valid        (head_valid),
     .finish_valid      (finish_valid),

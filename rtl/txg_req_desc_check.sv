@@ -17,6 +17,9 @@ module txg_req_desc_check
   // FIFO state from the store
   input  logic [QUEUE_COUNT-1:0] fifo_full,
   input  logic [QUEUE_COUNT-1:0] fifo_nearly_full,
+  input  logic                   store_full,
+  input  logic                   store_nearly_full,
+  input  logic                   store_busy,
 
   // arrival stage, for the store's lookups
   output logic                   arrive_valid,
@@ -104,6 +107,7 @@ module txg_req_desc_check
   logic [63:0]      nearly_wide;
   logic [63:0]      open_full_wide;
   logic             blocked;
+  logic             any_pending;
 
   logic             unused_desc;
 
@@ -119,13 +123,22 @@ module txg_req_desc_check
   assign open_full_wide = 64'(open_full);
 
   // A descriptor still in the checks may take the last word, so the next one
-  // of its queue waits on one word less. A queue whose open packet already
-  // holds D + 1 descriptors can only drop what comes next, so it never blocks.
+  // waits on one word less. A queue whose open packet already holds D + 1
+  // descriptors can only drop what comes next, so it never blocks. The port
+  // also waits while a dropped packet's words are marked.
+  assign any_pending = a1_valid | a2_valid;
+
   always_comb begin
     if (in_pending) begin
       blocked = in_known & nearly_wide[in_queue];
     end else begin
       blocked = in_known & full_wide[in_queue] & ~open_full_wide[in_queue];
+    end
+    if (in_known && !open_full_wide[in_queue] && (any_pending ? store_nearly_full : store_full)) begin
+      blocked = 1'b1;
+    end
+    if (store_busy) begin
+      blocked = 1'b1;
     end
   end
 

@@ -28,6 +28,9 @@ module txg_req_desc_store
   // FIFO state
   output logic [QUEUE_COUNT-1:0] fifo_full,
   output logic [QUEUE_COUNT-1:0] fifo_nearly_full,
+  output logic                   store_full,
+  output logic                   store_nearly_full,
+  output logic                   store_busy,
   output logic [QUEUE_COUNT-1:0] has_complete,
 
   // head descriptors held by the generator
@@ -48,10 +51,13 @@ module txg_req_desc_store
   output logic [QUEUE_COUNT-1:0] flush_queue
 );
 
-  localparam int FIFO_WORDS = 256 / QUEUE_COUNT;
-  localparam logic [4:0] FILL_LIMIT = 5'(FIFO_WORDS);
-  localparam logic [4:0] FILL_NEARLY = 5'(FIFO_WORDS - 1);
-  localparam logic [7:0] WORDS = 8'(FIFO_WORDS);
+  // The queues share the 256 words. Each queue is a list through the words,
+  // and its tail is an empty word taken ahead, so that a descriptor and the
+  // address of the word after it go in with one write.
+  localparam int WORDS = 256;
+  localparam logic [4:0] FILL_LIMIT = 5'd31;
+  localparam logic [4:0] FILL_NEARLY = 5'd30;
+  localparam logic [8:0] FREE_AT_RESET = 9'(WORDS - QUEUE_COUNT);
 
   // stored word layout
   localparam int LINE_LSB = 0;
@@ -62,46 +68,68 @@ module txg_req_desc_store
   localparam int EOP_BIT = 67;
   localparam int MARK_BIT = 68;
   localparam int DEST_LSB = 69;
+  localparam int SKIP_BIT = 76;
+  localparam int NEXT_LSB = 80;
 
-  function automatic logic [7:0] fifo_base(int q);
-    return 8'(q * FIFO_WORDS);
-  endfunction
+  typedef enum logic [2:0] {
+    WALK_IDLE,
+    WALK_DRAIN,
+    WALK_READ,
+    WALK_WAIT,
+    WALK_WRITE
+  } walk_state_t;
 
-  function automatic logic [7:0] fifo_top(int q);
-    return 8'(q * FIFO_WORDS + FIFO_WORDS - 1);
-  endfunction
-
-  // per-queue pointers and counts
-  logic [7:0]             write_address [QUEUE_COUNT];
-  logic [7:0]             read_address [QUEUE_COUNT];
-  logic [7:0]             read_next [QUEUE_COUNT];
+  // per-queue lists and counts
+  logic [7:0]             head_address [QUEUE_COUNT];
+  logic [7:0]             tail_address [QUEUE_COUNT];
   logic [4:0]             fill [QUEUE_COUNT];
-  logic [4:0]             complete [QUEUE_COUNT];
+  logic [5:0]             complete [QUEUE_COUNT];
   logic [QUEUE_COUNT-1:0] loading;
   logic [QUEUE_COUNT-1:0] need_load;
 
+  // free words
+  logic [WORDS-1:0]       used;
+  logic [WORDS-1:0]       unused;
+  logic [WORDS-1:0]       lowest_unused;
+  logic [7:0]             lowest_address;
+  logic [7:0]             free_word;
+  logic [8:0]             free_count;
+  logic                   give_word;
+
   // lookups at arrival
   logic [QUEUE_COUNT-1:0] a1_select;
-  logic [7:0]             a1_write_address;
-  logic [7:0]             a1_base;
-  logic [7:0]             a1_top;
+  logic [7:0]             a1_tail;
   logic                   a1_no_complete;
 
   // decision stage
   logic                   a2_valid;
   logic [QUEUE_COUNT-1:0] a2_select;
-  logic [7:0]             a2_write_address;
-  logic [7:0]             a2_base;
-  logic [7:0]             a2_top;
+  logic [7:0]             a2_tail;
   logic                   a2_no_complete;
   logic [4:0]             a2_fill;
   logic                   flush;
-  logic                   rewind;
-  logic [7:0]             write_next;
-  logic [7:0]             ring_index;
-  logic [7:0]             rewind_back;
-  logic [7:0]             rewind_address;
+  logic [4:0]             drop_keep;
+  logic [4:0]             drop_count;
   logic [127:0]           store_word;
+  logic [127:0]           skip_word;
+
+  // marking a dropped packet's words
+  walk_state_t            walk_state;
+  logic [QUEUE_COUNT-1:0] walk_queue;
+  logic [4:0]             walk_keep;
+  logic [4:0]             walk_count;
+  logic [4:0]             walk_index;
+  logic [7:0]             walk_address;
+  logic [7:0]             walk_next;
+  logic [7:0]             walk_head;
+  logic                   walk_read;
+  logic                   walk_write;
+  logic                   walk_back;
+  logic                   walk_queue_load;
+  logic                   pending_valid;
+  logic [QUEUE_COUNT-1:0] pending_queue;
+  logic [4:0]             pending_keep;
+  logic [4:0]             pending_count;
 
   // head loads
   logic                   load_go;
@@ -109,10 +137,16 @@ module txg_req_desc_store
   logic [7:0]             load_address;
   logic                   stage1_valid;
   logic [QUEUE_COUNT-1:0] stage1_queue;
+  logic [7:0]             stage1_address;
+  logic                   stage1_walk;
   logic                   stage2_valid;
   logic [QUEUE_COUNT-1:0] stage2_queue;
+  logic [7:0]             stage2_address;
+  logic                   stage2_walk;
   logic                   cancel1;
   logic                   cancel2;
+  logic                   load_done;
+  logic                   read_skip;
 
   // SRAM port
   logic                   sram_enable;
@@ -123,16 +157,12 @@ module txg_req_desc_store
 
   // look up the arriving queue
   always_comb begin
-    a1_write_address = '0;
-    a1_base = '0;
-    a1_top = '0;
+    a1_tail = '0;
     a1_no_complete = 1'b0;
     for (int q = 0; q < QUEUE_COUNT; q++) begin
       a1_select[q] = arrive_queue == 6'(q);
       if (a1_select[q]) begin
-        a1_write_address |= write_address[q];
-        a1_base |= fifo_base(q);
-        a1_top |= fifo_top(q);
+        a1_tail |= tail_address[q];
         a1_no_complete |= complete[q] == '0;
       end
     end
@@ -149,18 +179,16 @@ module txg_req_desc_store
   always_ff @(posedge clk) begin
     if (arrive_valid) begin
       a2_select <= a1_select;
-      a2_write_address <= a1_write_address;
-      a2_base <= a1_base;
-      a2_top <= a1_top;
+      a2_tail <= a1_tail;
       a2_no_complete <= a1_no_complete;
     end
   end
 
   // A packet with no complete packet ahead of it may hold the head or an
-  // in-flight load, so a drop clears the whole queue. Otherwise all of its
-  // descriptors are still in the SRAM and the write pointer steps back.
+  // in-flight load, so a drop clears the whole queue. Otherwise its
+  // descriptors are the last ones stored. Either way the dropped words are
+  // marked in place and freed when the head passes them.
   assign flush = discard_valid & a2_no_complete;
-  assign rewind = discard_valid & ~a2_no_complete;
 
   always_comb begin
     a2_fill = '0;
@@ -171,13 +199,30 @@ module txg_req_desc_store
     end
   end
 
-  // step the write pointer
-  assign write_next = (a2_write_address == a2_top) ? a2_base : a2_write_address + 8'd1;
-  assign ring_index = a2_write_address - a2_base;
-  assign rewind_back = a2_write_address - {3'd0, discard_count};
-  assign rewind_address = (ring_index < {3'd0, discard_count}) ? rewind_back + WORDS : rewind_back;
+  assign walk_queue_load = load_done & ((stage2_queue & a2_select) != '0);
+  assign drop_keep = flush ? '0 : a2_fill - discard_count - 5'(walk_queue_load);
+  assign drop_count = flush ? a2_fill : discard_count;
 
-  // pack the stored word
+  // find the lowest free word, one cycle ahead
+  // A store comes at most every other cycle, so the word that one store
+  // takes is marked before the next store reads the flop.
+  assign unused = ~used;
+  assign lowest_unused = unused & (~unused + WORDS'(1));
+
+  always_comb begin
+    lowest_address = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      if (lowest_unused[w]) begin
+        lowest_address |= 8'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_word <= lowest_address;
+  end
+
+  // pack the stored words
   always_comb begin
     store_word = '0;
     store_word[LINE_LSB +: 40] = store_line;
@@ -188,17 +233,23 @@ module txg_req_desc_store
     store_word[EOP_BIT] = store_eop;
     store_word[MARK_BIT] = store_mark;
     store_word[DEST_LSB +: DEST_BITS] = store_dest;
+    store_word[NEXT_LSB +: 8] = free_word;
   end
 
-  // pick a queue whose head is empty, when no store needs the port
+  always_comb begin
+    skip_word = '0;
+    skip_word[SKIP_BIT] = 1'b1;
+    skip_word[NEXT_LSB +: 8] = walk_next;
+  end
+
+  // pick a queue whose head is empty, when no store or walk needs the port
   always_comb begin
     for (int q = 0; q < QUEUE_COUNT; q++) begin
       need_load[q] = ~head_valid[q] & ~loading[q] & (fill[q] != '0);
-      read_next[q] = (read_address[q] == fifo_top(q)) ? fifo_base(q) : read_address[q] + 8'd1;
     end
   end
 
-  assign load_go = ~a2_valid & (need_load != '0);
+  assign load_go = ~a2_valid & (walk_state == WALK_IDLE) & ~pending_valid & (need_load != '0);
 
   txg_req_arbiter #(
     .WIDTH (QUEUE_COUNT)
@@ -214,8 +265,105 @@ module txg_req_desc_store
     load_address = '0;
     for (int q = 0; q < QUEUE_COUNT; q++) begin
       if (load_grant[q]) begin
-        load_address |= read_address[q];
+        load_address |= head_address[q];
       end
+    end
+  end
+
+  // Mark a dropped packet's words: walk the queue's list from its head past
+  // the words kept, and rewrite each dropped word as a skip word that keeps
+  // its link. The walk starts once no load is in flight, and loads wait for
+  // its end. A second drop, from the descriptor that was already in the
+  // checks, waits its turn.
+  always_comb begin
+    walk_head = '0;
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      if (walk_queue[q]) begin
+        walk_head |= head_address[q];
+      end
+    end
+  end
+
+  assign walk_read = (walk_state == WALK_READ) & ~store_valid;
+  assign walk_write = (walk_state == WALK_WRITE) & ~store_valid;
+  assign walk_back = stage2_valid & stage2_walk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_state <= WALK_IDLE;
+      pending_valid <= 1'b0;
+    end else begin
+      if (discard_valid && (walk_state != WALK_IDLE || pending_valid)) begin
+        pending_valid <= 1'b1;
+      end
+      case (walk_state)
+        WALK_IDLE: begin
+          if (discard_valid) begin
+            walk_state <= WALK_DRAIN;
+          end else if (pending_valid) begin
+            walk_state <= WALK_DRAIN;
+            pending_valid <= 1'b0;
+          end
+        end
+        WALK_DRAIN: begin
+          if (!stage1_valid && !stage2_valid) begin
+            walk_state <= (walk_count == '0) ? WALK_IDLE : WALK_READ;
+          end
+        end
+        WALK_READ: begin
+          if (walk_read) begin
+            walk_state <= WALK_WAIT;
+          end
+        end
+        WALK_WAIT: begin
+          if (walk_back) begin
+            walk_state <= (walk_index >= walk_keep) ? WALK_WRITE : WALK_READ;
+          end
+        end
+        WALK_WRITE: begin
+          if (walk_write) begin
+            walk_state <= (walk_index == walk_keep + walk_count - 5'd1) ? WALK_IDLE : WALK_READ;
+          end
+        end
+        default: begin
+          walk_state <= WALK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (discard_valid && walk_state == WALK_IDLE && !pending_valid) begin
+      walk_queue <= a2_select;
+      walk_keep <= drop_keep;
+      walk_count <= drop_count;
+    end else if (walk_state == WALK_IDLE && pending_valid) begin
+      walk_queue <= pending_queue;
+      walk_keep <= pending_keep;
+      walk_count <= pending_count;
+    end else if (walk_state == WALK_DRAIN && load_done && (stage2_queue & walk_queue) != '0) begin
+      walk_keep <= walk_keep - 5'd1;
+    end
+    if (discard_valid && (walk_state != WALK_IDLE || pending_valid)) begin
+      pending_queue <= a2_select;
+      pending_keep <= drop_keep;
+      pending_count <= drop_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_state == WALK_DRAIN) begin
+      walk_index <= '0;
+      walk_address <= walk_head;
+    end else if (walk_back) begin
+      walk_next <= sram_read[NEXT_LSB +: 8];
+      if (walk_index < walk_keep) begin
+        walk_index <= walk_index + 5'd1;
+        walk_address <= sram_read[NEXT_LSB +: 8];
+      end
+    end else if (walk_write) begin
+      walk_index <= walk_index + 5'd1;
+      walk_address <= walk_next;
     end
   end
 
@@ -225,17 +373,20 @@ module txg_req_desc_store
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
     end else begin
-      sram_enable <= store_valid | load_go;
-      sram_write <= store_valid;
+      sram_enable <= store_valid | load_go | walk_read | walk_write;
+      sram_write <= store_valid | walk_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (store_valid) begin
-      sram_address <= a2_write_address;
+      sram_address <= a2_tail;
       sram_data <= store_word;
     end else if (load_go) begin
       sram_address <= load_address;
+    end else if (walk_read || walk_write) begin
+      sram_address <= walk_address;
+      sram_data <= skip_word;
     end
   end
 
@@ -257,17 +408,24 @@ module txg_req_desc_store
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      stage1_valid <= load_go;
+      stage1_valid <= load_go | walk_read;
       stage2_valid <= stage1_valid & ~cancel1;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_queue <= load_grant;
+    stage1_queue <= load_go ? load_grant : '0;
+    stage1_address <= load_address;
+    stage1_walk <= walk_read;
     stage2_queue <= stage1_queue;
+    stage2_address <= stage1_address;
+    stage2_walk <= stage1_walk;
   end
 
-  assign load_valid = stage2_valid & ~cancel2;
+  // A skip word moves the head on without reaching the generator.
+  assign load_done = stage2_valid & ~stage2_walk & ~cancel2;
+  assign read_skip = sram_read[SKIP_BIT];
+  assign load_valid = load_done & ~read_skip;
   assign load_queue = stage2_queue;
   assign load_line = sram_read[LINE_LSB +: 40];
   assign load_offset = sram_read[OFFSET_LSB +: 6];
@@ -281,29 +439,44 @@ module txg_req_desc_store
   assign flush_valid = flush;
   assign flush_queue = a2_select;
 
-  // update the pointers and counts
+  // take a word for each store, give back each word the head has left
+  assign give_word = load_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int w = 0; w < WORDS; w++) begin
+        used[w] <= w < QUEUE_COUNT;
+      end
+      free_count <= FREE_AT_RESET;
+    end else begin
+      for (int w = 0; w < WORDS; w++) begin
+        if (store_valid && free_word == 8'(w)) begin
+          used[w] <= 1'b1;
+        end else if (give_word && stage2_address == 8'(w)) begin
+          used[w] <= 1'b0;
+        end
+      end
+      free_count <= free_count - 9'(store_valid) + 9'(give_word);
+    end
+  end
+
+  // update the lists and counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < QUEUE_COUNT; q++) begin
-        write_address[q] <= fifo_base(q);
-        read_address[q] <= fifo_base(q);
+        head_address[q] <= 8'(q);
+        tail_address[q] <= 8'(q);
         fill[q] <= '0;
       end
     end else begin
       for (int q = 0; q < QUEUE_COUNT; q++) begin
-        if (flush && a2_select[q]) begin
-          write_address[q] <= read_address[q];
-          fill[q] <= '0;
-        end else if (rewind && a2_select[q]) begin
-          write_address[q] <= rewind_address;
-          fill[q] <= a2_fill - discard_count;
-        end else if (store_valid && a2_select[q]) begin
-          write_address[q] <= write_next;
-          fill[q] <= fill[q] + 5'd1;
-        end else if (load_go && load_grant[q]) begin
-          read_address[q] <= read_next[q];
-          fill[q] <= fill[q] - 5'd1;
+        if (store_valid && a2_select[q]) begin
+          tail_address[q] <= free_word;
         end
+        if (load_done && stage2_queue[q]) begin
+          head_address[q] <= sram_read[NEXT_LSB +: 8];
+        end
+        fill[q] <= fill[q] + 5'(store_valid && a2_select[q]) - 5'(load_done && stage2_queue[q]);
       end
     end
   end
@@ -318,7 +491,7 @@ module txg_req_desc_store
           loading[q] <= 1'b0;
         end else if (load_go && load_grant[q]) begin
           loading[q] <= 1'b1;
-        end else if (load_valid && stage2_queue[q]) begin
+        end else if (load_done && stage2_queue[q]) begin
           loading[q] <= 1'b0;
         end
       end
@@ -334,9 +507,9 @@ module txg_req_desc_store
     end else begin
       for (int q = 0; q < QUEUE_COUNT; q++) begin
         if (store_valid && store_eop && a2_select[q] && !(finish_valid && finish_queue[q])) begin
-          complete[q] <= complete[q] + 5'd1;
+          complete[q] <= complete[q] + 6'd1;
         end else if (finish_valid && finish_queue[q] && !(store_valid && store_eop && a2_select[q])) begin
-          complete[q] <= complete[q] - 5'd1;
+          complete[q] <= complete[q] - 6'd1;
         end
       end
     end
@@ -350,5 +523,9 @@ module txg_req_desc_store
       has_complete[q] = complete[q] != '0;
     end
   end
+
+  assign store_full = free_count == '0;
+  assign store_nearly_full = free_count <= 9'd1;
+  assign store_busy = (walk_state != WALK_IDLE) | pending_valid | discard_valid;
 
 endmodule

@@ -132,6 +132,8 @@ module txg_top
   logic [BEAT_BITS-1:0]             arbiter_beat;
   logic                             arbiter_ready;
   logic                             packet_sent;
+  logic                             stock_engaged;
+  logic                             stock_stocked;
 
   // Only the H2D bits of the west slices' feedthrough are used, and their backward wires are
   // left open. The top's own scan chains are stitched after synthesis.
@@ -390,6 +392,19 @@ module txg_top
   assign slice_incomplete_ok[1] = east_incomplete_ok[1];
   assign slice_incomplete_ok[3] = east_incomplete_ok[3];
 
+  // line stock
+  txg_top_stock u_stock (
+    .core_clk    (core_clk),
+    .rst_n       (east_rst_n),
+    .alloc_valid (alloc_valid),
+    .alloc_mark  (alloc_mark),
+    .line_valid  (h2d_slice_valid),
+    .line_stray  (cfg_stray),
+    .free_valid  (free_valid),
+    .engaged     (stock_engaged),
+    .stocked     (stock_stocked)
+  );
+
   // packet arbiter
   txg_top_arbiter u_arbiter (
     .core_clk      (core_clk),
@@ -397,6 +412,8 @@ module txg_top
     .streams       (east_streams),
     .ready         (east_ready),
     .incomplete_ok (east_incomplete_ok),
+    .engaged       (stock_engaged),
+    .stocked       (stock_stocked),
     .out_valid     (arbiter_valid),
     .out_beat      (arbiter_beat),
     .out_ready     (arbiter_ready)

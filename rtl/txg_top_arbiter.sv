@@ -15,6 +15,10 @@ module txg_top_arbiter
   // each slice may start a packet before its lines have all arrived
   output logic [SLICES-1:0]                 incomplete_ok,
 
+  // line stock
+  input  logic                              engaged,
+  input  logic                              stocked,
+
   // to the output stage
   output logic                              out_valid,
   output logic [BEAT_BITS-1:0]              out_beat,
@@ -41,6 +45,11 @@ module txg_top_arbiter
   logic                             taken;
   logic                             out_last;
   logic [SLICES-1:0]                head_last;
+  logic                             refill;
+  logic                             loaded;
+  logic                             reserve_met;
+  logic [8:0]                       refill_cycles;
+  logic                             loaded_before;
 
   // first requester after the previous grant
   function automatic logic [SLICES-1:0] round_robin(
@@ -120,7 +129,7 @@ module txg_top_arbiter
   // Choose the next packet one cycle ahead from the heads after this cycle, complete offers first,
   // so that the mux select is a flop and a new packet follows a tlast without a gap.
   assign complete_offers = head_valid_next & head_complete_next;
-  assign offers          = |complete_offers ? complete_offers : head_valid_next;
+  assign offers          = refill ? '0 : |complete_offers ? complete_offers : (loaded ? '0 : head_valid_next);
 
   always_comb begin
     if (busy_next) begin
@@ -155,7 +164,40 @@ module txg_top_arbiter
       incomplete_ok <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        incomplete_ok[s] <= (((head_valid & head_complete) | sending) & ~(SLICES'(1) << s)) == '0;
+        incomplete_ok[s] <= !loaded && (((head_valid & head_complete) | sending) & ~(SLICES'(1) << s)) == '0;
+      end
+    end
+  end
+
+  // The stock flags come from across the die and are registered again here.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      loaded      <= 1'b0;
+      reserve_met <= 1'b0;
+    end else begin
+      loaded      <= engaged;
+      reserve_met <= stocked;
+    end
+  end
+
+  // Under load the stream starts only complete packets. When the load
+  // begins, and whenever the stream runs dry, it waits until the reserve of
+  // slots is in use, so that the packet on turn is complete from then on.
+  // The wait ends after 511 cycles, so that a link that holds its answers
+  // cannot stop complete packets.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      refill        <= 1'b0;
+      refill_cycles <= '0;
+      loaded_before <= 1'b0;
+    end else begin
+      loaded_before <= loaded;
+      if (refill) begin
+        refill        <= !reserve_met && refill_cycles != '1;
+        refill_cycles <= refill_cycles + 9'd1;
+      end else begin
+        refill        <= loaded && (!loaded_before || (!busy_next && complete_offers == '0));
+        refill_cycles <= '0;
       end
     end
   end

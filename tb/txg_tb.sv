@@ -10,6 +10,7 @@ module txg_tb;
   localparam int QUEUE_IDS = 64;
   localparam int R     = RING;
   localparam int D     = FIFO_DEPTH;
+  localparam int QUEUE_HOLD = 32;
   localparam int TAGS  = 1 << TAG_BITS;
   localparam int WHEEL = 1024;
   localparam longint unsigned ADDR_SPAN = 64'd1 << ADDR_BITS;
@@ -1854,7 +1855,7 @@ module txg_tb;
     check_status_idle();
     cfg_interleave = 1;
     taken = desc_taken;
-    for (int i = 0; i < D + 4; i++) begin
+    for (int i = 0; i < QUEUE_HOLD + 4; i++) begin
       p = new_packet(6);
       add_random_buffer(p, 1, 0, urange(RS_MAIN, 1, 64), 1'b1);
       push(p);
@@ -1872,10 +1873,10 @@ module txg_tb;
           seen = desc_taken;
         end
       end
-      // D + 1 stored, then two more held in the input stage
-      if (desc_taken - taken != D + 3)
+      // the queue's limit stored, then two more held in the input stage
+      if (desc_taken - taken != QUEUE_HOLD + 2)
         fail($sformatf("port took %0d descriptors while disabled, expected the first %0d of queue 6:%s",
-                       desc_taken - taken, D + 3, log));
+                       desc_taken - taken, QUEUE_HOLD + 2, log));
     end
     for (int i = 0; i < 200; i++) begin
       if (desc_valid !== 1'b1 || desc_ready !== 1'b0) fail("desc_ready rose while the waiting queue's FIFO is full");
