@@ -456,7 +456,11 @@ module txg_req_desc_store
           used[w] <= 1'b0;
         end
       end
-      free_count <= free_count - 9'(store_valid) + 9'(give_word);
+      case ({store_valid, give_word})
+        2'b10:   free_count <= free_count - 9'd1;
+        2'b01:   free_count <= free_count + 9'd1;
+        default: free_count <= free_count;
+      endcase
     end
   end
 
@@ -476,7 +480,11 @@ module txg_req_desc_store
         if (load_done && stage2_queue[q]) begin
           head_address[q] <= sram_read[NEXT_LSB +: 8];
         end
-        fill[q] <= fill[q] + 5'(store_valid && a2_select[q]) - 5'(load_done && stage2_queue[q]);
+        case ({store_valid && a2_select[q], load_done && stage2_queue[q]})
+          2'b10:   fill[q] <= fill[q] + 5'd1;
+          2'b01:   fill[q] <= fill[q] - 5'd1;
+          default: fill[q] <= fill[q];
+        endcase
       end
     end
   end
