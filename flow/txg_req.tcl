@@ -1,13 +1,12 @@
 # Request partition settings
 
 # floorplan
-# The core follows the netlist at the 54% target. Its height fits the west
-# column of the top above the lowest pin bands of slice 0, and its width
-# follows from the area. The growth over the synthesized cell area was
-# measured on the routed partition (4,521 um2 placed against 3,631 um2).
-set core_utilization 0.54
-set cell_growth 1.25
-set core_height 95.04
+# The outline is the one frozen at RTL freeze, 2,617 sites by 352 rows (die
+# 143.478 x 97.2 um). Its height fits the west column of the top above the
+# lowest pin bands of slice 0. The shared descriptor store added cells since,
+# so the utilization rose from the 54% target towards its upper bound.
+set core_sites 2617
+set core_rows 352
 set core_margin 1.08
 set routing_layers {M2 M6}
 set clock_layers {M4 M6}
