@@ -46,6 +46,7 @@ module txg_top_arbiter
   logic                             out_last;
   logic [SLICES-1:0]                head_last;
   logic                             refill;
+  logic                             grant_allowed;
   logic                             loaded;
   logic                             reserve_met;
   logic [8:0]                       refill_cycles;
@@ -128,14 +129,17 @@ module txg_top_arbiter
 
   // Choose the next packet one cycle ahead from the heads after this cycle, complete offers first,
   // so that the mux select is a flop and a new packet follows a tlast without a gap.
+  // The stock flags mask the grant rather than the offers, so that they stay
+  // off the late path from the streams into the round-robin.
   assign complete_offers = head_valid_next & head_complete_next;
-  assign offers          = refill ? '0 : |complete_offers ? complete_offers : (loaded ? '0 : head_valid_next);
+  assign offers          = |complete_offers ? complete_offers : head_valid_next;
+  assign grant_allowed   = !refill && (!loaded || complete_offers != '0);
 
   always_comb begin
     if (busy_next) begin
       select_next = select;
     end else begin
-      select_next = round_robin(offers, previous_next);
+      select_next = round_robin(offers, previous_next) & {SLICES{grant_allowed}};
     end
   end
 
