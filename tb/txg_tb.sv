@@ -2745,6 +2745,33 @@ module txg_tb;
     core_cycles(10);
     check_status_idle();
     check_counters("mixed");
+    trickle_phase();
+  endtask
+
+  // trickle
+
+  // A few packets at a time over a slow link, so that the engine stays below
+  // R slots in use and starts packets before their last line has arrived, on
+  // rings that wrap many times.
+  function automatic int lines_in_engine();
+    int n = 0;
+    for (int q = 0; q < NQ; q++) n += queued_lines(q);
+    return n;
+  endfunction
+
+  task automatic trickle_phase();
+    note("light load over a slow link");
+    cfg_delay_min  = 4;
+    cfg_delay_max  = 200;
+    cfg_interleave = 2;
+    for (int i = 0; i < 250; i++) begin
+      while (lines_in_engine() > R - 24) core_cycles(1);
+      push(chance(RS_MAIN, 700) ? aligned_packet(urange(RS_MAIN, 0, NQ - 1), 24)
+                                : random_packet(urange(RS_MAIN, 0, NQ - 1), 24, 3));
+    end
+    wait_drained(20000);
+    check_status_idle();
+    check_counters("trickle");
   endtask
 
   // main
