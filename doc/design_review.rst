@@ -126,9 +126,9 @@ routed level are covered from the first full layout pass on.
      - serious
      - Outlines are derived from the cell and SRAM area, set from the first
        synthesis and fixed at RTL freeze. The slice is now 250.8 x 167.9 um,
-       and the request partition is sized from its netlist at 54%.
-     - utilization script on each routed level: slice 52.4%, request
-       partition 54.1% (runs/042, runs/043)
+       and the request partition 143.478 x 97.2 um.
+     - utilization script on each routed level: slice 52.4% (runs/042,
+       runs/043), request partition 55.9%
    * - DR-12
      - Every SRAM input needs 50 ps of hold, and a flop launches in about
        33 ps at FF. Hold repair put 2 to 7 buffers on each of some 9,000
@@ -215,9 +215,8 @@ routed level are covered from the first full layout pass on.
        the netlist is frozen.
      - ``+test=workload`` and the sign-off goal
        ``bench_stream_idle_cycles`` (at most 0). The default run has no idle
-       cycle at Q = 4 (61.42 GB/s); ``make throughput`` runs 48 other draws
-       of the link, of which 11 still idle, as ``tb/throughput_misses.csv``
-       lists (runs/051).
+       cycle at Q = 4 (61.42 GB/s); ``make throughput`` runs 128 other draws
+       of the link and the descriptor source, and none idles (runs/054).
    * - R2-4
      - Nothing before the freeze showed that 1.0 GHz could be reached within
        the ECO limits (3% of instances, no flop added).

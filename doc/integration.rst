@@ -11,8 +11,8 @@ Instantiation
 -------------
 
 The block has no parameters at instantiation. Its sizes are fixed in the
-netlist (Q = 4, so 16 queues with rings of 64 lines and FIFOs of 16
-descriptors), and the ``ID`` register reports them. Connect the
+netlist (Q = 4, so 16 queues with rings of 64 lines, which share a store of
+256 descriptor words), and the ``ID`` register reports them. Connect the
 ports by name as *Interface and registers*, section Ports, lists them.
 
 .. list-table::
@@ -208,11 +208,14 @@ and no effect, or normally.
 Descriptors
 -----------
 
-The descriptor port is shared by all 16 queues. When a descriptor is to be
-stored in a queue whose FIFO is full, the block takes it and one more
-descriptor and then holds ``desc_ready`` low for every queue until that FIFO
-drains (*Interface and registers*, section Descriptors). A queue whose packets
-are slow to read can therefore hold up the descriptors of every other queue.
+The descriptor port is shared by all 16 queues, and so are the 256 words of
+the descriptor store. When a descriptor is to be stored while the store has
+no free word, or while its queue holds 32 descriptors, the block takes it and
+one more descriptor and then holds ``desc_ready`` low for every queue until a
+word frees or that queue drains. It also holds ``desc_ready`` low while the
+words of a dropped packet are marked void (*Interface and registers*, section
+Descriptors). A queue whose packets are slow to read holds up the other
+queues only once it holds 32 descriptors or the store is full.
 
 Engine number
 -------------
@@ -462,12 +465,6 @@ Known misses
   partitions and 0.731% at its own cells (``make measure-ir``, runs/053).
 - The SRAMs are clocked about 45 ps ahead of their registers. Counted with
   the registers, the spread is 96.9 ps at SS (runs/053).
-- Full rate is not reached on every draw of the link. Of 48 workload draws
-  at Q = 4 and Q = 10, with random round trips of 4 to 200 cycles and with a
-  fixed round trip of 200 cycles, 11 show idle cycles in the 20,000 cycles
-  from 4,000 cycles after the enable, at most 93 (61.13 GB/s at 960 MHz,
-  63.70 GB/s at 1.0 GHz). Each idle episode begins with no packet complete
-  in any slice (runs/051).
 - The sign-off DRC of the top covers 570 of its 2,850 windows.
 - The port budgets count from a register at the mean clock arrival, which
   the timer picks when it reads the constraints. With several corners

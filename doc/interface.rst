@@ -26,8 +26,9 @@ name                   value    rule
 queues                 16       4Q; queue q is served by slice q mod 4
 local queue            0 to 3   q div 4
 ring size R            64       floor(256 / Q) slots per queue
-FIFO depth D           16       floor(256 / 4Q) descriptors per queue
+FIFO share D           16       floor(256 / 4Q), the store's words per queue
 longest packet         64       R lines and D + 1 = 17 descriptors
+queue limit            32       descriptors held for one queue
 =====================  =======  ===========================================
 
 Ports
@@ -100,15 +101,21 @@ two-entry input stage is full. The stage passes at most one descriptor every
 two cycles, so the port takes at most floor(N / 2) + 1 descriptors in any N
 consecutive cycles.
 
-A queue's FIFO is full when it stores D + 1 descriptors, a zero-length
-end-of-packet descriptor included. A descriptor that is to be stored in a full
-FIFO waits at the head of the input stage, so the port takes it and one more
-descriptor (of any queue) and then stops for every queue until that queue
-drains. A descriptor that will be dropped (for an unknown queue, for a queue
-that is discarding a dropped packet, or one that follows D + 1 stored
-descriptors of an open packet) is taken even when that FIFO is full, so that
-an over-long packet cannot block the port. Every other descriptor waits while
-its FIFO is full, the one that makes its packet too long in lines included.
+The queues' FIFOs share the store's 256 words, 4Q of which are kept empty,
+one for each queue. A descriptor waits at the head of the input stage while
+the store has no free word, or while its queue holds 32 descriptors (31 in
+the store and the one being read), a zero-length end-of-packet descriptor
+included. The port then takes it and one more descriptor (of any queue) and
+stops until a word frees or that queue drains. Because the words are shared,
+a queue that holds many descriptors does not stop the port while the store
+has room. A descriptor that will be dropped (for an unknown queue, for a
+queue that is discarding a dropped packet, or one that follows D + 1 stored
+descriptors of an open packet) is taken even when its queue is full, so that
+an over-long packet cannot block the port. Every other descriptor waits
+while its queue or the store is full, the one that makes its packet too long
+in lines included. While the words of a dropped packet are marked void, which
+takes a read of each word its queue holds and a write of each dropped one,
+the port takes nothing.
 
 The engine counts, for each queue, the descriptors and the lines of the packet
 that is still open (its end-of-packet descriptor has not arrived):
@@ -196,13 +203,19 @@ of the packet.
 - ``tx_tvalid`` can drop inside a packet while a later line is still
   missing, for example during a retry. Once high, ``tx_tvalid`` and the beat
   hold until ``tx_tready`` takes them.
-- The arbiter between slices prefers packets whose lines have all arrived
-  (complete offers, round-robin) and starts an incomplete one only when no
-  slice offers a complete packet.
-- A slice starts a packet whose lines have not all arrived only while no
-  other slice offers a complete packet and no packet of another slice is
-  being sent. Otherwise it starts only complete packets, because a started
-  packet holds the slice's stream until its last beat.
+- The engine is under load while more than R slots are in use (read and
+  not yet sent). Under load the arbiter between slices grants only packets
+  whose lines have all arrived (complete offers, round-robin), and no slice
+  starts an incomplete packet, because a started packet holds the slice's
+  stream until its last beat.
+- When the load begins, and whenever the stream runs dry under load, the
+  arbiter grants nothing until 352 slots are in use, every read line has
+  arrived, no line has arrived for 15 cycles, or 511 cycles have passed.
+  From then on the packet on turn has its lines in.
+- Without load the arbiter starts an incomplete packet when no slice offers
+  a complete one, and a slice starts a packet whose lines have not all
+  arrived only while no other slice offers a complete packet and no packet
+  of another slice is being sent.
 - Within a slice, the packet to follow the one being framed is chosen again
   in every cycle until the framed packet ends, so a packet whose lines have
   all arrived goes ahead of an incomplete one chosen earlier. The slice sees
@@ -225,18 +238,14 @@ Throughput. The engine takes one line in and sends one beat out per cycle,
   credits from the link to cover it;
 - ``tx_tready`` high.
 
-Full rate is not met on every draw of the link. The stream still idles
-where no slice holds a complete packet and a started packet waits for a
-late line, or the next packet's first beat is not yet at the arbiter. A
-queue's ring holds 256/Q slots, so at Q = 10 a packet with more lines than
-its ring has free behind the queue's previous packet is requested in two
-parts, and the stream can wait for the second part. Over
-the 48 workload draws of *Verification* (16 with random round trips of 4 to
-200 cycles and 8 with a fixed round trip of 200 cycles, at Q = 4 and at
-Q = 10), 11 draws show idle cycles in the 20,000 cycles from 4,000 cycles
-after the enable: 4 at Q = 4 with 1 to 4 idle cycles, and 7 at Q = 10 with
-3 to 93. The worst draw gives 61.13 GB/s at 960 MHz and 63.70 GB/s at
-1.0 GHz (runs/051).
+The rate holds in whatever order the source presents the waiting
+descriptors of its queues, and the 4,000 cycles after the enable include the
+wait for the reserve of slots. Over the 128 workload draws of
+*Verification* (16 with random round trips of 4 to 200 cycles and 16 with a
+fixed round trip of 200 cycles, at Q = 4 and at Q = 10, from a source that
+feeds the least-loaded queue and from one that presents every queue's
+descriptors in random order), no draw shows an idle cycle in the 20,000
+cycles from 4,000 cycles after the enable (runs/054).
 
 One queue alone is limited to R lines per round trip (64 lines in 200 cycles
 is 32% of line rate). Buffers of one line run at half rate, because each

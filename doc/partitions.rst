@@ -14,10 +14,12 @@ Request partition
 
 ``desc_*`` comes from the top's two-entry descriptor skid stage and is a
 plain valid/ready handshake. ``desc_ready`` is a flip-flop output. It is low
-for a cycle after each descriptor taken, and it stays low while the
-descriptor at the pins is to be stored in a full FIFO. That descriptor waits
-at the head of the top's stage, so the port takes it and one more descriptor
-and then stops.
+for a cycle after each descriptor taken. It stays low while the descriptor
+at the pins is to be stored and the store has no free word or its queue
+holds 32 descriptors (31 in the store and the one being read), and while
+the words of a dropped packet are marked void. A descriptor that is held
+back waits at the head of the top's stage, so the port takes it and one more
+descriptor and then stops.
 
 ``d2h_*`` goes straight to the top's ports. ``d2h_tag[11:10]`` is
 ``cfg_engine``. ``d2h_crd_rtn`` comes straight from its port, so the
@@ -103,7 +105,8 @@ beats of its next packet into the top before it is granted. The arbiter
 chooses among the buffered heads, whose complete flag follows the slice's
 ``tx_complete`` while the packet's next beat waits at the pins, and switches
 on ``tlast`` without an idle cycle. A slice's ``tx_incomplete_ok`` is set
-from the arbiter's registers: it is high in the cycle after one in which no
+from the arbiter's registers: it is high in the cycle after one in which the
+engine was not under load (*Interface and registers*, section Stream), no
 other slice's buffered head was complete and no packet of another slice was
 being sent. Readies and ``tx_incomplete_ok`` of slices 0 and 2 go
 through ``thru_in_back`` of slices 1 and 3.

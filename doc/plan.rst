@@ -21,9 +21,13 @@ Data flow
 A packet moves through the engine as follows.
 
 #. A descriptor enters on the south edge, passes the top's two-entry skid
-   stage and is written into its queue's FIFO in ``txg_req``. A descriptor
-   for a full FIFO waits at the head of the stage. The port takes it and one
-   more descriptor and then stops for every queue until that FIFO drains.
+   stage and is written into its queue's FIFO in ``txg_req``. The queues'
+   FIFOs share the 256 words of the descriptor store. A descriptor waits at
+   the head of the stage while the store has no free word or its queue holds
+   32 descriptors (31 in the store and the one being read). The port takes
+   it and one more descriptor and then stops until a word frees or that
+   queue drains. While the words of a dropped packet are marked void, the
+   port takes nothing.
 #. Once a queue holds a whole packet (its end-of-packet descriptor is stored),
    the line-request generator splits the packet's buffers into 64-byte line
    reads. For each line it writes the address into the address table, sends
@@ -43,9 +47,14 @@ A packet moves through the engine as follows.
    them and packs them into 64-byte beats.
 #. The top's arbiter grants one slice at a time by raising its ``tx_tready``.
    It prefers complete packets, round-robin, and switches on ``tlast`` without
-   an idle cycle. It lets a slice start an incomplete packet only while no
-   other slice offers a complete one and no packet of another slice is being
-   sent.
+   an idle cycle. The engine is under load while more than R slots are in
+   use (allocated and not yet read by a framer). Under load the arbiter
+   grants only complete packets and no slice starts an incomplete one. When
+   the load begins, and whenever the stream runs dry under load, the arbiter
+   grants nothing until 352 slots are in use, every line read has arrived,
+   no line has arrived for 15 cycles, or 511 cycles have passed. Without
+   load it lets a slice start an incomplete packet only while no other slice
+   offers a complete one and no packet of another slice is being sent.
 
 Parameters and numbering
 ------------------------
@@ -71,9 +80,12 @@ follows from it. The build value is 4.
    * - ring size R
      - 64
      - floor(256 / Q) slots per local queue
-   * - FIFO depth D
+   * - FIFO share D
      - 16
-     - floor(256 / 4Q) descriptors per queue
+     - floor(256 / 4Q), the store's words per queue
+   * - queue limit
+     - 32
+     - descriptors held for one queue
    * - longest packet
      - 64 lines, 17 descriptors
      - R lines and D + 1 descriptors
@@ -120,8 +132,8 @@ Request partition
      - content
      - storage
    * - descriptor store
-     - per-queue FIFOs, read and write pointers, and the head descriptor of
-       every queue
+     - per-queue FIFOs linked through the shared words, a free-word map, the
+       head and tail of each queue, and the head descriptor of every queue
      - one 256x128 SRAM, flops
    * - line-request generator
      - current buffer and ring credit of each queue, packet length checks,
@@ -136,6 +148,12 @@ Request partition
    * - D2H credits
      - count of credits held, at most 2,047
      - flops
+
+Each stored word holds the address of the next word of its queue in bits 87
+to 80. A queue's tail is an empty word taken ahead from the free-word map,
+which finds the lowest free word a cycle ahead, so a descriptor and its link
+go in with one write. The words of a dropped packet are rewritten in place
+as skip words (bit 76) and are freed when the head passes them.
 
 A descriptor costs one write and one read of the single-port store, so
 one-line buffers run at half rate. A reissue takes its address-table bank for
@@ -188,11 +206,12 @@ Top
 
 The top holds the H2D input register with the engine check and the slice
 decode, the descriptor skid stage, the arbiter with a two-entry buffer for each
-slice stream (a slice's ready is high while its buffer has room), the output
-register and skid, the APB3 interface with its
-crossing into the core domain, the register file, and the reset synchronizers
-with a registered reset tree. SRAMs, clock gates and synchronizers stand behind
-wrappers.
+slice stream (a slice's ready is high while its buffer has room), the line
+stock (counts of the slots in use and the lines held, from the allocation,
+H2D, stray and free events that the top routes), the output register and
+skid, the APB3 interface with its crossing into the core domain, the
+register file, and the reset synchronizers with a registered reset tree.
+SRAMs, clock gates and synchronizers stand behind wrappers.
 
 Clocks and timing budgets
 -------------------------
@@ -372,8 +391,9 @@ from the cycle in which that line is on ``h2d_*``.
      - 1
      - 12
 
-With no other work in the engine, a slice starts a packet before it is
-complete, so waiting for the packet's last line never adds to this figure.
+With no other work in the engine at most R slots are in use, so the engine
+is not under load and a slice starts a packet before it is complete. Waiting
+for the packet's last line therefore never adds to this figure.
 
 Floorplan
 ---------
@@ -434,17 +454,15 @@ The outlines are set in ``flow/txg_slice.tcl``, ``flow/txg_req.tcl`` and
      - 250.8 x 167.9 um (k = 1.5)
      - fixed size, from the synthesized cell and SRAM area at 52%
    * - ``txg_req``
-     - 97.2 um high, width from the netlist
-     - the flow reads the netlist's cell area, grows it by 1.25 and adds the
-       SRAM area (4,213 um2), and takes the core width at 54% for a core
-       height of 95.04 um
+     - 143.478 x 97.2 um
+     - fixed size, 2,617 sites by 352 rows, the outline frozen at RTL freeze
    * - ``txg_top``
      - 727.9 x 364.0 um (k = 2.0)
      - fixed size, the partitions arranged from the sizes of their views
 
-The growth of 1.25 is the ratio of placed to synthesized cell area on the
-request partition routed in runs/002-first-layouts.rst (4,521 um2 against
-3,631 um2).
+The routed request partition measures 55.9% in this outline (runs/054), within its
+target, with SS setup +76.9 ps and FF hold +9.7 ps at the 1,000 ps build
+period and 4.1% SLVT.
 
 Top arrangement
 ~~~~~~~~~~~~~~~
@@ -749,11 +767,10 @@ before the netlist is frozen:
   violations can be fixed within the ECO limits. Every level is built against
   1,000 ps for this reason.
 
-The first condition holds for the testbench's workload run, which shows no
-idle cycle in its window (61.42 GB/s at 960 MHz, 64 GB/s at 1.0 GHz). It does
-not hold on every draw of the link: 11 of the 48 throughput draws idle, the
-worst by 93 cycles in 20,000 (63.70 GB/s at 1.0 GHz), and
-``tb/throughput_misses.csv`` lists them (runs/051).
+The first condition holds on every draw. The testbench's workload run shows
+no idle cycle in its window (61.42 GB/s at 960 MHz, 64 GB/s at 1.0 GHz), and
+neither does any of the 128 throughput draws of *Verification*, section
+Throughput draws (61.44 GB/s at 960 MHz, 64 GB/s at 1.0 GHz, runs/054).
 
 Keep the base's SLVT share at 25% or less. An ECO round may then swap up to 3%
 of a level's cells to SLVT and still meet the 28% limit.

@@ -37,6 +37,11 @@ plusarg                effect
                        ``CTRL.ENABLE`` is written (default 1,200 cycles
                        after the first beat)
 ``+window=N``          length of the workload window (default 6,000 cycles)
+``+source=NAME``       the workload's descriptor source: ``least`` (default)
+                       feeds the least-loaded queue, and ``random`` tops
+                       every queue up to six waiting descriptors every 16
+                       cycles and presents the waiting descriptors of all
+                       queues in random order, each held until taken
 =====================  =====================================================
 
 ``apb_clk`` has a 10 ns period and starts 3.37 ns after time zero, so its
@@ -70,7 +75,8 @@ link                   Takes D2H reads and answers each on H2D after a
                        slice. It returns a pool of credits on
                        ``d2h_crd_rtn`` and one more for every read.
 descriptor source      Presents the descriptors of up to four packets of
-                       different queues interleaved, never drops
+                       different queues interleaved (of every queue with
+                       ``+source=random``), never drops
                        ``desc_valid`` while waiting, and puts noise on the
                        reserved bits and on ``desc_data`` while idle.
 stream sink            Drives ``tx_tready`` always high, at random, or with
@@ -145,7 +151,7 @@ The findings named below are those of *Design review*.
      - covers
    * - workload
      - All 16 queues kept backlogged with packets of aligned whole-line buffers of 2 to 8 lines, a round trip of 100 to 200 cycles, 512 credits and ``tx_tready`` high.
-     - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. Every cycle of the window carries a beat, so an idle cycle fails the run (the sign-off goal on ``stream_idle_cycles`` also holds it at 0). All drop and retry counters stay zero. The slice's sign-off configurations run it on a fixed in-order round trip of 200 cycles with 400 credits, seed 6, over 20,000 cycles from 4,000 cycles after the enable (``+seed=6 +rtt=200:200 +credits=400 +warmup=4000 +window=20000``), where the slice's pick order shows in idle cycles.
+     - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. Every cycle of the window carries a beat, so an idle cycle fails the run (the sign-off goal on ``stream_idle_cycles`` also holds it at 0). ``FIGURE request_idle_cycles`` gives the window's cycles without a read request. All drop and retry counters stay zero. The slice's sign-off configurations run it on a fixed in-order round trip of 200 cycles with 400 credits, seed 6, over 20,000 cycles from 4,000 cycles after the enable (``+seed=6 +rtt=200:200 +credits=400 +warmup=4000 +window=20000``), where the slice's pick order shows in idle cycles.
      - DR-1, DR-5, DR-15
    * - latency
      - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle. Then nine trials in which ``tx_tready`` is low behind a two-line packet of slice C, a packet of the queue under test gets every line but one, and slice B (next after C in the round-robin) offers a two-line packet without its second line. The held line comes after the slice has stopped for the stream, with 8 to 10 lines ahead of it (nine fill a stopped slice), on every local queue and at several ring indexes, once on the packet's last line. Last, for each slice in turn, ``tx_tready`` is low behind a four-line packet of slice C, and a three-line packet without its third line waits in the slice's stream buffer behind a one-line packet of the same queue, its second beat offered. The one-line packet and then a 48-line packet of slice C are sent, and slice B completes a two-line packet meanwhile. Then, for each slice in turn, ``tx_tready`` is low while a 48-line packet of one queue (C) is framed, and the first of three lines of a packet of another queue (A) of the same slice arrives, so the scheduler takes that incomplete packet as the one to follow. Ten cycles after ``tx_tready`` rises, both lines of a packet of a third queue (B) of the slice arrive.
@@ -156,8 +162,8 @@ The findings named below are those of *Design review*.
      - Order and data stay exact, every retry is reissued with its own tag and address, and ``RETRIES`` is exact. In the last phase almost every tag waits in the retry queue at once, so a retry waits close to the bound of 1,024 reissues, and any unfair pick inside or between retry groups exceeds it. The longest wait is printed and must be at least 500.
      - DR-13
    * - errors
-     - Bad addresses (unmapped, unaligned, high bits set) and writes to STATUS and ID. Descriptors for queues 16 to 63. Responses for other engines, some on live slots. Stray data for idle queues, then a held sweep (see backpressure) over every queue, answered in ring order. A response for another engine in every cycle for 65,540 cycles. With the engine disabled, D + 4 one-line packets for queue 6, then one for queue 7.
-     - ``apb_pslverr`` with zero read data and no change. ``DROP_QUEUE``, ``DROP_ENGINE`` and ``DROP_STRAY`` exact, and later packets whole. Stray data never makes a slot look written. ``DROP_ENGINE`` stops at 0xFFFF. With the engine disabled, the port takes exactly D + 3 descriptors (D + 1 stored and two in the input stage), after which ``desc_ready`` stays low and queue 7's descriptor waits. ``STATUS.IDLE`` stays set.
+     - Bad addresses (unmapped, unaligned, high bits set) and writes to STATUS and ID. Descriptors for queues 16 to 63. Responses for other engines, some on live slots. Stray data for idle queues, then a held sweep (see backpressure) over every queue, answered in ring order. A response for another engine in every cycle for 65,540 cycles. With the engine disabled, 36 one-line packets for queue 6, then one for queue 7.
+     - ``apb_pslverr`` with zero read data and no change. ``DROP_QUEUE``, ``DROP_ENGINE`` and ``DROP_STRAY`` exact, and later packets whole. Stray data never makes a slot look written. ``DROP_ENGINE`` stops at 0xFFFF. With the engine disabled, the port takes exactly 34 descriptors (the queue's 32, then two in the input stage), after which ``desc_ready`` stays low and queue 7's descriptor waits. ``STATUS.IDLE`` stays set.
      - DR-2
    * - limits
      - A pool of 2,047 credits. Packets of R + 1 lines (three buffers, one buffer at offset 63, a length of 0xFFFF), of D + 2 and D + 4 descriptors, too long at the second buffer, zero-length descriptors inside a packet, and empty packets. The longest legal packets: R lines in D + 1 descriptors, R lines in D buffers and a zero-length end, R lines at offset 63. A 2,048-byte buffer ended by a zero-length descriptor. Then, on every queue, a packet too long in lines at its second buffer with two more descriptors to discard, first with the engine disabled behind a stored packet and descriptors of four queues interleaved, then on an idle queue, followed by D + 2 descriptors and by a packet ended with a zero-length descriptor.
@@ -195,23 +201,23 @@ The findings named below are those of *Design review*.
 Throughput draws
 ----------------
 
-``make throughput`` runs the workload over other draws of the link. It
-builds the bench at Q = 4 and, from a copy of the RTL with the package
-changed, at Q = 10, and runs 16 draws with random round trips of 4 to 200
-cycles and 512 credits (``+rtt=4:200``) and 8 with a fixed round trip of 200
-cycles answered in order with 400 credits (``+rtt=200:200 +credits=400``),
-seeds 1 up, each over 20,000 cycles from 4,000 cycles after the enable.
-Every draw fails on an idle cycle in its window. The script fails when a
-draw idles and is not listed in ``tb/throughput_misses.csv``, when a listed
-draw gives another count, and when a run breaks or prints no figures. Each
-run's log and ``results.csv`` are in ``build/throughput``.
+``make throughput`` runs the workload over other draws of the link and of
+the descriptor source. It builds the bench at Q = 4 and, from a copy of the
+RTL with the package changed, at Q = 10. For each size and each source
+(``+source=least`` and ``+source=random``) it runs 16 draws with random round
+trips of 4 to 200 cycles and 512 credits (``+rtt=4:200``) and 16 with a fixed
+round trip of 200 cycles answered in order with 400 credits
+(``+rtt=200:200 +credits=400``), seeds 1 up, 128 draws in all, each over
+20,000 cycles from 4,000 cycles after the enable. Every draw fails on an
+idle cycle in its window, and the script fails when any draw fails, breaks
+or prints no figures. It prints the count of draws without an idle cycle
+and the worst draw's rate, and each run's log and ``results.csv`` are in
+``build/throughput``. On the RTL of d27145a all 128 draws run without an
+idle cycle (runs/054).
 
-The 11 listed draws idle 1 to 93 cycles, 4 at Q = 4 and 7 at Q = 10
-(runs/051). In each idle episode no slice held a packet complete for 30
-cycles when it began, so the stream had started a packet whose lines had
-not all arrived. ``+trace_idle`` prints the open packet and the complete
-packets of each slice at every idle cycle of the window, which is how
-runs/053 traced two of the draws.
+``+trace_idle`` prints the open packet and the complete packets of each
+slice at every idle cycle of the window, so that you can trace a draw that
+idles.
 
 Known gaps
 ----------

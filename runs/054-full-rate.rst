@@ -1,0 +1,124 @@
+Full rate from any presentation order
+=====================================
+
+The throughput draws were widened to a second descriptor source, one that
+keeps six descriptors or more waiting for every queue and presents the
+waiting descriptors of all queues in random order (``+source=random``). On
+the RTL of release 1.0's successor the stream idled on 49 of the 128 draws.
+Three causes were found in traces of the ports and of the scheduler, the
+arbiter and the descriptor checks, and all three were mended in the top and
+in the request partition (d27145a). The slice's RTL did not change.
+
+Causes
+------
+
+- An incomplete start committed the stream. The top's start flag was read
+  when a slice chose a packet, and once the arbiter had granted the packet
+  the stream waited for its last line, however late, while complete packets
+  of other queues waited behind it.
+- The flag added gaps between packets. A slice with an incomplete packet
+  did not start it while another slice sent, so its first beat reached the
+  port up to 12 cycles after its last line, and a short packet of another
+  slice could end first.
+- One full FIFO stopped the port. At Q = 10 a queue's FIFO held six words,
+  and a descriptor for a queue whose ring still held a packet on turn waited
+  at the head of the input stage for hundreds of cycles. The port took
+  nothing for any queue meanwhile, the other queues ran out of descriptors,
+  and the read requests fell behind about one round trip before the stream
+  idled.
+
+Beyond these, the stock of lines that the engine holds grows only through
+idle cycles, since a line comes in and a beat goes out per cycle. With early
+starts at the enable the engine kept about one round trip of slots in use
+(210 on Q = 4, random source, seed 8, in a trace of the counts), and a draw
+whose response order piled up late lines could still run dry once.
+
+Mend
+----
+
+- ``txg_top_stock`` counts the slots in use (allocated and not yet read by a
+  framer) and the lines held, from the allocation, H2D, stray and free
+  events that the top already routes. More than R slots in use is load.
+  Under load the arbiter grants only complete packets and no slice starts an
+  incomplete one. When the load begins, and whenever the stream runs dry,
+  the arbiter waits until 352 slots are in use (or every read has arrived,
+  no line has come for 15 cycles, or 511 cycles have passed), which builds
+  the reserve once in the warm-up. Without load the early start is as
+  before, so the latency is unchanged (11, 11, 12 and 11 cycles).
+- The descriptor store keeps each queue as a list through the 256 shared
+  words, each tail a free word taken ahead, so a descriptor and its link
+  still go in with one write. The port waits only while the store has no
+  free word or the queue holds 32 descriptors. A dropped packet's words are
+  rewritten as skip words and freed when the head passes them.
+
+Reserves tried on copies of the RTL with the shared store, 16 draws of each
+link with the random source at each size (8 at Q = 10 in the first row). The
+least-loaded source was drawn with the first reserve only (8 draws of each
+link at each size) and had no idle cycle:
+
+==========================================  ===========  ===========
+reserve                                     Q = 4        Q = 10
+==========================================  ===========  ===========
+128 lines held, on running dry only         1 draw, 59   none
+192 lines held                              1 draw, 123  1 draw, 290
+256 lines held                              1 draw, 187  1 draw, 161
+288 slots in use                            2 draws      1 draw, 128
+352 slots in use                            1 draw, 156  none
+352 slots in use, also when load begins     none         none
+==========================================  ===========  ===========
+
+The held lines are spread over packets whose reads are spread over the
+queues, so the slots in use (lines on the link and held) are the measure
+that says the packet on turn is complete. The last row is the RTL of
+d27145a.
+
+Throughput draws
+----------------
+
+``make throughput`` (scripts/throughput.py of a3509ab), in clones, 6 jobs
+each. Idle cycles in the window of 20,000 cycles, 16 draws of each kind:
+
+==========  ======  ======  ===================  ===================
+source      link    Q       before (a3509ab)     after (d27145a)
+==========  ======  ======  ===================  ===================
+least       random  4       0 draws              0 draws
+least       fixed   4       11 draws, 45 cycles  0 draws
+random      random  4       3 draws, 123         0 draws
+random      fixed   4       7 draws, 36          0 draws
+least       random  10      1 draw, 14           0 draws
+least       fixed   10      12 draws, 345        0 draws
+random      random  10      3 draws, 179         0 draws
+random      fixed   10      12 draws, 779        0 draws
+==========  ======  ======  ===================  ===================
+
+Before: 79 of 128 draws without an idle cycle, the worst 168 idle cycles
+(60.92 GB/s at 960 MHz, 63.46 GB/s at 1.0 GHz). After: 128 of 128, 61.44
+GB/s at 960 MHz and 64.00 GB/s at 1.0 GHz. The tables of both runs were
+kept outside the tree; the counts above are summed from them.
+
+Layouts
+-------
+
+The request partition grew by 199 um2 of synthesized cells (6,757.1 um2 with
+its SRAMs against 6,558.2), most of it the 256-bit free-word map. Its
+outline is the one frozen at RTL freeze, now given to the floorplan as
+2,617 sites by 352 rows, since the flow's sizing from the netlist would have
+grown the die past its limit.
+
+=========  =========================  ========  ========  =====  ===========
+level      state                      SS setup  FF hold   SLVT   utilization
+=========  =========================  ========  ========  =====  ===========
+txg_req    routed, d27145a            +76.9 ps  +9.7 ps   4.1%   55.9%
+txg_top    routed, d27145a            -134.4    -9.0      -      -
+txg_top    routed, grant masked       +14.1 ps  +7.4 ps   14.8%  -
+=========  =========================  ========  ========  =====  ===========
+
+The figures are at the build period of 1,000 ps after extraction and the
+post-route repair (the first top row before that repair). The first top
+layout missed on the path from slice 0's ``tx_tvalid`` through slice 1's
+feedthrough into the arbiter's ``mux_select``: the stock flags gated the
+offers ahead of the round-robin. The flags now mask its grant, which keeps
+them off that path (the function is the same), and the path has +14.1 ps.
+The ECO rounds of both levels change no cell and are equivalent.
+
+The slice's layout is that of 18acccd, since its sources did not change.
