@@ -1534,6 +1534,56 @@ module txg_tb;
     wait_drained(2000);
   endtask
 
+  // The stream is held by a 40-line packet of slice C. A two-line packet of
+  // queue A of the slice under test is framed behind it, and the next packet
+  // of queue A gets two of its three lines, so that the scheduler looks past
+  // the framed packet at an incomplete one. That packet must not start while
+  // slice C offers a complete packet, so a two-line packet of queue B of the
+  // slice, completed meanwhile, leaves before it.
+  task automatic own_next_trial(int slice);
+    int queue   = slice;
+    int blocker = 4 + (slice + 2) % 4;
+    int waiting = 8 + slice;
+    source_packet p;
+    expected_packet incomplete;
+    note($sformatf("slice %0d: an incomplete next packet of the framed queue", slice));
+
+    // queue the packets, stop the stream and let slice C's packet in
+    cfg_ready_pm = 0;
+    p = new_packet(blocker);
+    add_random_buffer(p, 40, 0, 40 * 64, 1'b1);
+    push(p);
+    p = new_packet(queue);
+    add_random_buffer(p, 2, 0, 128, 1'b1);
+    push(p);
+    p = new_packet(queue);
+    add_random_buffer(p, 3, 0, 192, 1'b1);
+    push(p);
+    p = new_packet(waiting);
+    add_random_buffer(p, 2, 0, 128, 1'b1);
+    push(p);
+    wait_held(47, 2000);
+    release_held(blocker);
+    core_cycles(30);
+
+    // frame A's first packet and send two lines of its second, then B's
+    release_held(queue, 0, 4);
+    core_cycles(30);
+    release_held(waiting);
+    core_cycles(40);
+
+    // B must leave before A's second packet starts
+    incomplete = expected[queue][1];
+    cfg_ready_pm = 1000;
+    while (expected[waiting].size() > 0) begin
+      if (sink_open && sink_candidates.size() == 1 && sink_candidates[0] == queue && expected[queue][0] == incomplete)
+        fail($sformatf("incomplete packet of queue %0d started ahead of the complete packet of queue %0d", queue, waiting));
+      core_cycles(1);
+    end
+    release_held(queue);
+    wait_drained(2000);
+  endtask
+
   // The stream is held by a packet of slice C. A packet with its third line
   // held waits in the stream buffer of the slice under test, behind a
   // one-line packet of its own queue, while its second beat is offered. The
@@ -1695,6 +1745,7 @@ module txg_tb;
       complete_first_trial(14, 60, 9, 6);
       for (int slice = 0; slice < 4; slice++) complete_behind_short_trial(slice);
       for (int slice = 0; slice < 4; slice++) overtake_trial(slice);
+      for (int slice = 0; slice < 4; slice++) own_next_trial(slice);
       note($sformatf("%0d incomplete packets started", incomplete_starts - starts));
     end
     check_status_idle();
@@ -2493,27 +2544,31 @@ module txg_tb;
     cfg_hold = 0;
   endtask
 
-  // Local queues 0 and 1 of a slice stream one-line packets, which the
-  // framer reads in turn, one a cycle, while the lines of one bank of local
-  // queues 2 and 3 arrive back to back. Each read of that bank parks a line
-  // until the write buffer holds three lines of the bank. From then on the
-  // framer must give way whenever its next read needs the bank, also right
-  // after a one-line packet whose follower is not chosen yet, or the next
-  // line is lost and its packet never completes.
-  task automatic one_bank_against_short_packets();
+  // Two local queues of a slice stream one-line packets, which the framer
+  // reads in turn, one a cycle, while the lines of one bank of the other two
+  // (long_base and the next) arrive back to back. Each read of that bank
+  // parks a line until the write buffer holds three lines of the bank. From
+  // then on the framer must give way whenever its next read needs the bank,
+  // also right after a one-line packet whose follower is not chosen yet, or
+  // the next line is lost and its packet never completes. Run with the long
+  // packets on local queues 2 and 3 and then on 0 and 1, so that the parked
+  // slots cover both halves of the slot numbers.
+  task automatic one_bank_against_short_packets(int long_base);
     grow_credit_pool(NQ * R);
     cfg_hold = 1;
     for (int slice = 0; slice < 4; slice++) begin
-      note($sformatf("slice %0d: lines of one bank against one-line packets", slice));
+      int short_base = 2 - long_base;
+      note($sformatf("slice %0d: lines of one bank of local queues %0d and %0d against one-line packets",
+                     slice, long_base, long_base + 1));
       for (int bank = 0; bank < 4; bank++) begin
         int same [$], others [$];
-        for (int local_queue = 2; local_queue < 4; local_queue++) begin
+        for (int local_queue = long_base; local_queue < long_base + 2; local_queue++) begin
           source_packet p = new_packet(4 * local_queue + slice);
           add_random_buffer(p, R, 0, R * 64, 1'b1);
           push(p);
         end
         for (int i = 0; i < 16; i++)
-          for (int local_queue = 0; local_queue < 2; local_queue++) begin
+          for (int local_queue = short_base; local_queue < short_base + 2; local_queue++) begin
             source_packet p = new_packet(4 * local_queue + slice);
             add_random_buffer(p, 1, 0, 64, 1'b1);
             push(p);
@@ -2523,8 +2578,8 @@ module txg_tb;
 
         // send the one-line packets with the stream stopped
         cfg_ready_pm = 0;
-        release_held(slice);
-        release_held(4 + slice);
+        release_held(4 * short_base + slice);
+        release_held(4 * short_base + 4 + slice);
         core_cycles(20);
 
         // start the stream and send the lines of the bank back to back
@@ -2548,8 +2603,10 @@ module txg_tb;
     start_engine(1);
     park_behind_reads();
     check_counters("parked lines");
-    one_bank_against_short_packets();
+    one_bank_against_short_packets(2);
     check_counters("one bank against one-line packets");
+    one_bank_against_short_packets(0);
+    check_counters("one bank of the low queues against one-line packets");
     cfg_banks      = 1;
     cfg_delay_min  = 60;
     cfg_delay_max  = 160;
