@@ -60,7 +60,10 @@ proc arrange_macros {} {
 
   # The stream buffers of slices 0 and 1 stand in the east strip beside the
   # pin bands of slice 1, those of slices 2 and 3 beside the bands of slice 3,
-  # and the output stage between them, level with the stream pins. Spread
+  # and the output stage between them, level with the stream pins, with the
+  # line stock and the arbiter's refill state. Left free, the stock and the
+  # refill state sat at the mouths of the middle channel and the top's tree
+  # rose to 591 ps, over the flat insertion limit. Spread
   # over the strip, the buffers' inputs ran its whole height and overflowed
   # it and the M7 over the east slices.
   set strip_x [expr {$east_x + $slice_width + $::east_strip_gap - $::core_x0}]
@@ -71,7 +74,8 @@ proc arrange_macros {} {
     [list east_buffers_south [list $strip_x 0.0 $strip_x1 $low_top] \
       {u_arbiter.g_buffer?\\\[2* u_arbiter.g_buffer?\\\[3*}] \
     [list east_output [list $strip_x $low_top $strip_x1 $high_bottom] \
-      {u_arbiter.busy* u_arbiter.mux_select* u_arbiter.previous* u_arbiter.select* u_tx_out.* u_reset.u_east_sync.* u_reset.east_port_rst_n*}] \
+      {u_arbiter.busy* u_arbiter.mux_select* u_arbiter.previous* u_arbiter.select* u_arbiter.refill*
+       u_arbiter.loaded* u_arbiter.reserve_met* u_stock.* u_tx_out.* u_reset.u_east_sync.* u_reset.east_port_rst_n*}] \
     [list east_buffers_north [list $strip_x $high_bottom $strip_x1 [expr {$::core_y1 - $::core_y0}]] \
       {u_arbiter.g_buffer?\\\[0* u_arbiter.g_buffer?\\\[1*}]]
   puts [format "floorplan: west column %.3f um, channels %.3f and %.3f um across, %.3f um up, east strip %.3f um" \
