@@ -154,8 +154,8 @@ The findings named below are those of *Design review*.
      - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. Every cycle of the window carries a beat, so an idle cycle fails the run (the sign-off goal on ``stream_idle_cycles`` also holds it at 0). ``FIGURE request_idle_cycles`` gives the window's cycles without a read request. All drop and retry counters stay zero. The slice's sign-off configurations run it on a fixed in-order round trip of 200 cycles with 400 credits, seed 6, over 20,000 cycles from 4,000 cycles after the enable (``+seed=6 +rtt=200:200 +credits=400 +warmup=4000 +window=20000``), where the slice's pick order shows in idle cycles.
      - DR-1, DR-5, DR-15
    * - latency
-     - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle. Then nine trials in which ``tx_tready`` is low behind a two-line packet of slice C, a packet of the queue under test gets every line but one, and slice B (next after C in the round-robin) offers a two-line packet without its second line. The held line comes after the slice has stopped for the stream, with 8 to 10 lines ahead of it (nine fill a stopped slice), on every local queue and at several ring indexes, once on the packet's last line. Last, for each slice in turn, ``tx_tready`` is low behind a four-line packet of slice C, and a three-line packet without its third line waits in the slice's stream buffer behind a one-line packet of the same queue, its second beat offered. The one-line packet and then a 48-line packet of slice C are sent, and slice B completes a two-line packet meanwhile. Then, for each slice in turn, ``tx_tready`` is low while a 48-line packet of one queue (C) is framed, and the first of three lines of a packet of another queue (A) of the same slice arrives, so the scheduler takes that incomplete packet as the one to follow. Ten cycles after ``tx_tready`` rises, both lines of a packet of a third queue (B) of the slice arrive.
-     - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet. In each trial the packet completed during the stall goes ahead of slice B's, which the arbitration check judges. In the last trials slice B's packet goes ahead of the incomplete one, although the slice under test comes first in the round-robin after C, so the complete flag of a packet that waits behind another in the stream buffer must stay clear. In the trials within one slice, B's packet completes at least 16 cycles before the last beat of C's packet (36 in the run), which leaves margin for the one or two cycles the scheduler needs to see it complete. B's packet leaves before A's packet starts, and A's packet is whole once its other lines arrive.
+     - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle. Then nine trials in which ``tx_tready`` is low behind a two-line packet of slice C, a packet of the queue under test gets every line but one, and slice B (next after C in the round-robin) offers a two-line packet without its second line. The held line comes after the slice has stopped for the stream, with 8 to 10 lines ahead of it (nine fill a stopped slice), on every local queue and at several ring indexes, once on the packet's last line. Last, for each slice in turn, ``tx_tready`` is low behind a four-line packet of slice C, and a three-line packet without its third line waits in the slice's stream buffer behind a one-line packet of the same queue, its second beat offered. The one-line packet and then a 48-line packet of slice C are sent, and slice B completes a two-line packet meanwhile. Then, for each slice in turn, ``tx_tready`` is low while a 48-line packet of one queue (C) is framed, and the first of three lines of a packet of another queue (A) of the same slice arrives, so the scheduler takes that incomplete packet as the one to follow. Ten cycles after ``tx_tready`` rises, both lines of a packet of a third queue (B) of the slice arrive. Last, for each slice in turn, ``tx_tready`` is low behind a complete 40-line packet of slice C, a two-line packet of local queue 0 is framed and the next packet of that queue gets two of its three lines, so that the scheduler looks past the framed packet at an incomplete one, and then a two-line packet of local queue 2 completes.
+     - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet. In each trial the packet completed during the stall goes ahead of slice B's, which the arbitration check judges. In the last trials slice B's packet goes ahead of the incomplete one, although the slice under test comes first in the round-robin after C, so the complete flag of a packet that waits behind another in the stream buffer must stay clear. In the trials within one slice, B's packet completes at least 16 cycles before the last beat of C's packet (36 in the run), which leaves margin for the one or two cycles the scheduler needs to see it complete. B's packet leaves before A's packet starts, and A's packet is whole once its other lines arrive. In the trials on the framed queue's next packet, that packet does not start while slice C offers a complete packet, so local queue 2's packet leaves before it.
      - DR-3
    * - retry
      - Single retries (12%), then a storm (50%, with tags retried up to 24 times running, and backpressure), then about 110 held reads answered with retries in consecutive cycles, then retries with one credit returned about every 25 cycles. Last, a read held on every one of the 1,024 slots, each tag then retried six times over a round trip of 4 to 10 cycles while credits come back at 30% of cycles.
@@ -186,7 +186,7 @@ The findings named below are those of *Design review*.
      - ``STATUS.IDLE`` reads 0 while disabled with reads held. ``apb_pslverr`` and the old number while enabled or busy. A write while disabled and idle works, and later tags carry the new number. ``DROP_ENGINE`` exact.
      - DR-8
    * - banks
-     - First, for each slice in turn, a 48-line packet of local queue 0 is read while ``tx_*`` runs, and the 64 lines of local queue 1 arrive one per cycle, its last line first, with their banks in step with the reads. Each slice starts its lines one cycle later than the one before, so that in one of them every line meets a busy bank and waits in the write buffer. The rings of local queues 2 and 3 then get their lines in ring order, one every four cycles. Next, for each slice and each of its banks, local queues 0 and 1 hold 16 one-line packets each, which the framer reads in turn, one a cycle, while the lines of that bank of local queues 2 and 3 arrive back to back. After that, for each slice in turn, its queues busy, with the link answering lines of one bank of that slice back to back and changing bank every 48 cycles.
+     - First, for each slice in turn, a 48-line packet of local queue 0 is read while ``tx_*`` runs, and the 64 lines of local queue 1 arrive one per cycle, its last line first, with their banks in step with the reads. Each slice starts its lines one cycle later than the one before, so that in one of them every line meets a busy bank and waits in the write buffer. The rings of local queues 2 and 3 then get their lines in ring order, one every four cycles. Next, for each slice and each of its banks, local queues 0 and 1 hold 16 one-line packets each, which the framer reads in turn, one a cycle, while the lines of that bank of local queues 2 and 3 arrive back to back, and then the same with the roles of the two pairs swapped, so that the parked lines cover both halves of the slot numbers. After that, for each slice in turn, its queues busy, with the link answering lines of one bank of that slice back to back and changing bank every 48 cycles.
      - A slot that a waiting line marks as written too early sends stale data, which the stream check rejects. Nothing lost or reordered. With lines of one bank against one-line packets, the framer must give way whenever its next read needs the bank that fills the write buffer, also right after a one-line packet, or a line is lost and the run does not drain.
      - DR-9
    * - backpressure
@@ -194,8 +194,8 @@ The findings named below are those of *Design review*.
      - Packet starts and ends fall on every ring index, with data exact. In the held sweeps a slot that looks written before its new line arrives would send stale data, which the stream check rejects. In ring order every head waits at its next slot before the line comes, so a slot still valid from the last lap is read early. While every slice holds a complete packet of two lines or more, grants rotate over the slices. AXI hold rules, no interleaving, order and data exact.
      - DR-4
    * - mixed
-     - Three rounds of random traffic with random offsets and lengths, unknown queues, empty and over-long packets, retries and storms, injected responses, gaps on the descriptor port, backpressure, and ``CTRL.ENABLE`` cleared for 300 cycles.
-     - Everything above, with exact counters.
+     - Three rounds of random traffic with random offsets and lengths, unknown queues, empty and over-long packets, retries and storms, injected responses, gaps on the descriptor port, backpressure, and ``CTRL.ENABLE`` cleared for 300 cycles. Then 250 packets of up to 24 lines over round trips of 4 to 200 cycles, fed so that fewer than R - 24 lines are in the engine, which keeps it below the load threshold, so that packets start before their last line on rings that wrap many times.
+     - Everything above, with exact counters. In the light-load phase a slot that still looks written from its last use sends stale data, which the stream check rejects.
      - DR-14
 
 Throughput draws
@@ -263,9 +263,14 @@ b7ce29c, which has this bench, drew the same mutants and caught 27 of 30 and
 With the start flag (0e5700a) the slice's draw changed, and its sign-off
 runs (runs/052) caught 25 of 30, below the bar of 26, and 19 and 20 of 20 in
 control logic; the request partition's caught 27 and 28 of 30 and 20 of 20.
-The slice's rows below give the survivors of that draw, run by hand on the
-present bench. Since the slice's workload run uses the fixed in-order link
-of seed 6, its draw catches 26 of 30 (runs/053).
+With the top's reserve (d27145a) a late line no longer costs an idle cycle,
+so the workload no longer catches the slice's mutants that only delay a
+start, and the slice's function run of bench, coverage and mutants on a
+clone of f690b73 with the present bench caught 25 of 30 (runs/054). The
+light-load phase of the mixed run catches the valid bit that is never
+cleared, and the trials on the framed queue's next packet catch
+``past_complete`` stuck at 1. The slice's rows below give the survivors of
+that run.
 Mutants that survive change only what the specification leaves free, or are
 equivalent to the design. ``make prove-mutants`` runs the formal proofs named
 below on the frozen RTL (about 11 minutes on one core), and each proof fails
@@ -281,7 +286,7 @@ mutants within its budget.
      - present bench
    * - txg_slice
      - ``txg_slice_sched.sv:161``, ``past_complete`` stuck at 1 in the complete flag of the framed queue
-     - Survives. The next packet of the framed queue counts as complete, so it can go ahead of another queue's packet of the slice, or start while the top's flag is low. Only the order of the slice's queues changes, which *Interface and registers*, section Stream, leaves free ("The order of packets from different queues is free"). No workload draw tried idles on it.
+     - Caught by latency, in the trials on the framed queue's next packet: that packet starts while slice C offers a complete packet, ahead of local queue 2's complete packet.
    * - txg_slice
      - ``txg_slice_sched.sv:199``, bit 3 of ``offered`` stuck at 0 in the pick of any packet after the last choice
      - Survives. Queue 3 of the slice starts an incomplete packet only when no lower queue offers one, which changes only the order of the slice's queues.
@@ -293,10 +298,13 @@ mutants within its budget.
      - Survives. The look past the framed packet is wrong while the head is at ring index 19. This changes which packet of the slice goes next, which section Stream leaves free, and delays a start by a cycle, which only the Throughput paragraph bounds.
    * - txg_slice
      - ``txg_slice_sched.sv:138``, bit 162 of ``after_valid`` inverted
-     - Caught by the slice's workload run on the fixed in-order link, seed 6, which the design keeps at full rate and which idles 8 cycles on it. The default workload run does not catch it.
+     - Survives. The look past the framed packet reads the wrong slot's valid bit near ring index 34, so the next packet of the framed queue starts a cycle later, or is taken as legal before its first line and waits on it. No workload draw of ``make throughput`` at Q = 4 idles on it (a copy of the RTL with the bit inverted, 64 draws).
    * - txg_slice
      - ``txg_slice_framer.sv:257``, ``!beat_valid`` stuck at 0 in the pack enable (control)
-     - Caught by the same workload run of the slice, which idles 4 cycles on it.
+     - Survives. The framer packs a beat only while its output skid has room, which costs a cycle after a stall. In a copy of the RTL with the change, one of the 64 Q = 4 draws of ``make throughput`` idles on it (random source, random link, seed 6, 173 idle cycles), which the slice's workload draw does not cover.
+   * - txg_slice
+     - ``txg_slice_write.sv:188``, bit 7 of write-buffer entry 1's slot stuck at 1 in one slot's written decode
+     - Survives. A line of one slot of local queues 0 and 1 that waits in entry 1 is never marked written, so its packet never completes. The banks run parks lines of local queues 0 and 1 since runs/054, but the mutated slot's line does not wait in entry 1 there.
    * - txg_req
      - ``txg_req_gen.sv:180``, bit 9 of ``open & eligible`` stuck at 1
      - Caught by workload, with 35 idle cycles in the window. The queue pointer never moves, so new packets always start on the lowest eligible queue.
