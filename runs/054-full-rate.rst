@@ -111,6 +111,7 @@ level      state                      SS setup  FF hold   SLVT   utilization
 txg_req    routed, d27145a            +76.9 ps  +9.7 ps   4.1%   55.9%
 txg_top    routed, d27145a            -134.4    -9.0      -      -
 txg_top    routed, grant masked       +14.1 ps  +7.4 ps   14.8%  -
+txg_top    routed, stock in the strip +7.4 ps   +9.3 ps   -      -
 =========  =========================  ========  ========  =====  ===========
 
 The figures are at the build period of 1,000 ps after extraction and the
@@ -120,5 +121,16 @@ feedthrough into the arbiter's ``mux_select``: the stock flags gated the
 offers ahead of the round-robin. The flags now mask its grant, which keeps
 them off that path (the function is the same), and the path has +14.1 ps.
 The ECO rounds of both levels change no cell and are equivalent.
+
+With the grant masked, the flat timing of the base failed on the clock: the
+top's register tree reached 591 ps in the tree builder (``trunk: ... target
+590.9 ps``), and the trunks of the partitions were padded to it, so the flat
+insertion at SS read 621.4 ps against 595 and each partition's trunk was
+over its share (the request partition 398.9 of 380 ps, the slices 331.1 to
+367.0 of 320). The stock's flops had been placed at the mouth of the middle
+channel (x 150, y 165 um) and the refill state at x 430 to 480 um. With both
+in the east strip's output region beside the arbiter (d0d5e96) the target is
+557.0 ps, and the routed top has SS setup +7.4 ps and FF hold +9.3 ps at
+1,000 ps. Its ECO round changes 5 cells (SLVT 13.4%) and is equivalent.
 
 The slice's layout is that of 18acccd, since its sources did not change.

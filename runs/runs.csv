@@ -58,3 +58,4 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 054,d27145a,txg_req,route,0.0,0.0,0.0,0,0,3228.0,55.9,shared descriptor store in the frozen outline; SS setup +76.9 ps and FF hold +9.7 ps at 1000 ps; the ECO round changes nothing
 054,d27145a,txg_top,route,-134.4,-723.1,-9.0,0,0,,,stock flags gate the offers ahead of the round-robin; slice 0 tx_tvalid to mux_select (extracted, before the post-route repair)
 054,f690b73,txg_top,route,0.0,0.0,0.0,0,0,,,stock flags mask the grant; SS setup +14.1 ps and FF hold +7.4 ps at 1000 ps; the ECO round changes nothing
+054,d0d5e96,txg_top,route,0.0,0.0,0.0,0,0,,,stock and refill state in the east output region; trunk target 557.0 ps (591 before); SS setup +7.4 ps and FF hold +9.3 ps at 1000 ps; the ECO round changes 5 cells
