@@ -314,6 +314,9 @@ mutants within its budget.
    * - txg_req
      - ``txg_req_retry.sv:133``, bit 3 of ``gather_start`` stuck at 0
      - Equivalent, proved. ``formal/retry_pick`` (abc pdr, 10 s) shows that the group grant is one-hot whenever the gather is read, so the mutant gathers the same start. That the gather is ignored while no group is picked rests on reading the RTL.
+   * - txg_req
+     - ``txg_req_retry.sv``, bit 4 of a constant address into the start memory of the retry queue inverted (runs/054)
+     - Survives in the request partition's draw on the present bench. It was not analysed further.
    * - txg_top
      - ``txg_slice_sched.sv:128`` in slice 3, bit 120 of ``after_found`` stuck at 1
      - Survives. The look past the framed packet stops at ring index 56 or 57 when the packet ends later, which changes only which packet of slice 3 goes next (section Stream, the order of packets from different queues).

@@ -105,14 +105,14 @@ outline is the one frozen at RTL freeze, now given to the floorplan as
 2,617 sites by 352 rows, since the flow's sizing from the netlist would have
 grown the die past its limit.
 
-=========  =========================  ========  ========  =====  ===========
-level      state                      SS setup  FF hold   SLVT   utilization
-=========  =========================  ========  ========  =====  ===========
-txg_req    routed, d27145a            +76.9 ps  +9.7 ps   4.1%   55.9%
-txg_top    routed, d27145a            -134.4    -9.0      -      -
-txg_top    routed, grant masked       +14.1 ps  +7.4 ps   14.8%  -
-txg_top    routed, stock in the strip +7.4 ps   +9.3 ps   -      -
-=========  =========================  ========  ========  =====  ===========
+=========  ============================  ========  ========  =====  ===========
+level      state                         SS setup  FF hold   SLVT   utilization
+=========  ============================  ========  ========  =====  ===========
+txg_req    routed, d27145a               +76.9 ps  +9.7 ps   4.1%   55.9%
+txg_top    routed, d27145a               -134.4    -9.0      -      -
+txg_top    routed, grant masked          +14.1 ps  +7.4 ps   14.8%  -
+txg_top    routed, stock in the strip    +7.4 ps   +9.3 ps   13.4%  -
+=========  ============================  ========  ========  =====  ===========
 
 The figures are at the build period of 1,000 ps after extraction and the
 post-route repair (the first top row before that repair). The first top
@@ -134,3 +134,45 @@ in the east strip's output region beside the arbiter (d0d5e96) the target is
 1,000 ps. Its ECO round changes 5 cells (SLVT 13.4%) and is equivalent.
 
 The slice's layout is that of 18acccd, since its sources did not change.
+
+Sign-off
+--------
+
+The slice and the request partition were signed off on d6a060a, four runs
+side by side (the slice's at 6 cores each, the request partition's at 4),
+started by hand with ``--record``; the most memory in use was 36.6 GB. The
+slice's layout and views are those of runs/053, so only its bench, power
+and mutants can have changed.
+
+===================  ==============  ========  =======  =========  ============  =======
+configuration        verdict         setup SS  hold FF  power TT   IR VDD, VSS   mutants
+===================  ==============  ========  =======  =========  ============  =======
+``txg_slice``        OPEN (mutants)  +20.6 ps  +6.8 ps  72.95 mW   1.25%, 0.56%  25/30
+``txg_req``          PASS            +111.1    +7.1     36.20 mW   0.64%, 0.67%  27/30
+``txg_slice_eco``    OPEN (mutants)  +10.2     +6.8     74.60 mW   1.30%, 0.58%  25/30
+``txg_req_eco``      PASS            +85.9     +7.1     36.97 mW   0.67%, 0.70%  27/30
+===================  ==============  ========  =======  =========  ============  =======
+
+The slice's mutant draw is the one of runs/052 and runs/053 (the draw is
+fixed by the configuration). Its workload run still uses the fixed in-order
+link of seed 6, on which no seed of the link now idles. Before the two new
+latency trials and the light-load phase, a function run of the slice on a
+clone caught 23 of 30; the light-load phase added the valid bit that is
+never cleared, and the trials on the framed queue's next packet added
+``past_complete`` stuck at 1. The parked lines of local queues 0 and 1 in
+the banks run did not reach the surviving write-buffer mutant. The row
+``txg_slice*:mutants:all`` in ``signoff/pending`` lists the item as open.
+
+The request partition's survivors are the generator's issue start
+(``txg_req_gen.sv:180``), the retry queue's gather start
+(``txg_req_retry.sv:133``) and bit 4 of a constant address into the retry
+queue's start memory; none lies in the descriptor store or its checks.
+
+Own checks on d0d5e96 (``make signoff-own``) all pass: SLVT 9.3%, 4.1% and
+13.4%, utilization 52.5% and 55.9%, channels 11.964 to 11.994 um, flat
+timing of the base at SS +52.6 ps setup and +24.6 ps hold and at FF +9.3 ps
+hold, insertion 570.5 ps and register skew 72.8 ps at SS, and of the
+revision +11.0 ps setup at SS. The SRAM clock pins are at 424.3 to 464.6 ps
+and the registers at 460.2 to 533.0 ps at SS. ``make measure-holds`` counts
+2,220, 375 and 7,671 hold cells; the top's rose from 5,579, most of it the
+post-route repair's 1,008 buffers on the extracted routes.

@@ -3,42 +3,45 @@ txg_req,bench_latency_24_lines_cycles,11
 txg_req,bench_latency_24_lines_offset_cycles,12
 txg_req,bench_latency_one_line_cycles,11
 txg_req,bench_latency_short_cycles,11
+txg_req,bench_request_idle_cycles,0
 txg_req,bench_stream_gbps,61.42
 txg_req,bench_stream_idle_cycles,0
-txg_req,cell_area_um2,2986.23
+txg_req,cell_area_um2,3227.68
 txg_req,core_area_um2,13430.9
 txg_req,die_area_um2,13946.1
 txg_req,excepted_endpoints,0
 txg_req,exceptions,2
-txg_req,hold_slack_ns,0.011027
+txg_req,hold_slack_ns,0.007086
 txg_req,period_ns,1.04167
-txg_req,power_mw,35.6157
-txg_req,setup_slack_ns,0.083991
-txg_req,synth_cells,15412
-txg_req,timed_endpoints,18600
-txg_req,wire_length_um,140311
+txg_req,power_mw,36.1952
+txg_req,setup_slack_ns,0.111146
+txg_req,synth_cells,17215
+txg_req,timed_endpoints,20112
+txg_req,wire_length_um,144800
 txg_req_eco,bench_latency_24_lines_cycles,11
 txg_req_eco,bench_latency_24_lines_offset_cycles,12
 txg_req_eco,bench_latency_one_line_cycles,11
 txg_req_eco,bench_latency_short_cycles,11
+txg_req_eco,bench_request_idle_cycles,0
 txg_req_eco,bench_stream_gbps,64
 txg_req_eco,bench_stream_idle_cycles,0
-txg_req_eco,cell_area_um2,2986.23
+txg_req_eco,cell_area_um2,3227.68
 txg_req_eco,core_area_um2,13430.9
 txg_req_eco,die_area_um2,13946.1
 txg_req_eco,excepted_endpoints,0
 txg_req_eco,exceptions,2
-txg_req_eco,hold_slack_ns,0.011027
+txg_req_eco,hold_slack_ns,0.007086
 txg_req_eco,period_ns,1
-txg_req_eco,power_mw,36.3631
-txg_req_eco,setup_slack_ns,0.048601
-txg_req_eco,synth_cells,15412
-txg_req_eco,timed_endpoints,18600
-txg_req_eco,wire_length_um,140311
+txg_req_eco,power_mw,36.9693
+txg_req_eco,setup_slack_ns,0.085892
+txg_req_eco,synth_cells,17215
+txg_req_eco,timed_endpoints,20112
+txg_req_eco,wire_length_um,144800
 txg_slice,bench_latency_24_lines_cycles,11
 txg_slice,bench_latency_24_lines_offset_cycles,12
 txg_slice,bench_latency_one_line_cycles,11
 txg_slice,bench_latency_short_cycles,11
+txg_slice,bench_request_idle_cycles,0
 txg_slice,bench_stream_gbps,61.42
 txg_slice,bench_stream_idle_cycles,0
 txg_slice,cell_area_um2,9043.14
@@ -48,7 +51,7 @@ txg_slice,excepted_endpoints,0
 txg_slice,exceptions,2
 txg_slice,hold_slack_ns,0.006847
 txg_slice,period_ns,1.04167
-txg_slice,power_mw,73.215
+txg_slice,power_mw,72.9491
 txg_slice,setup_slack_ns,0.020602
 txg_slice,synth_cells,41784
 txg_slice,timed_endpoints,60018
@@ -57,6 +60,7 @@ txg_slice_eco,bench_latency_24_lines_cycles,11
 txg_slice_eco,bench_latency_24_lines_offset_cycles,12
 txg_slice_eco,bench_latency_one_line_cycles,11
 txg_slice_eco,bench_latency_short_cycles,11
+txg_slice_eco,bench_request_idle_cycles,0
 txg_slice_eco,bench_stream_gbps,64
 txg_slice_eco,bench_stream_idle_cycles,0
 txg_slice_eco,cell_area_um2,9043.14
@@ -66,7 +70,7 @@ txg_slice_eco,excepted_endpoints,0
 txg_slice_eco,exceptions,2
 txg_slice_eco,hold_slack_ns,0.006847
 txg_slice_eco,period_ns,1
-txg_slice_eco,power_mw,74.8811
+txg_slice_eco,power_mw,74.6023
 txg_slice_eco,setup_slack_ns,0.010185
 txg_slice_eco,synth_cells,41784
 txg_slice_eco,timed_endpoints,60018
