@@ -138,7 +138,8 @@ The slice's layout is that of 18acccd, since its sources did not change.
 Sign-off
 --------
 
-The slice and the request partition were signed off on d6a060a, four runs
+The slice and the request partition were signed off on the sources of
+a5bfcd1 (d6a060a changes only pictures and run records), four runs
 side by side (the slice's at 6 cores each, the request partition's at 4),
 started by hand with ``--record``; the most memory in use was 36.6 GB. The
 slice's layout and views are those of runs/053, so only its bench, power
