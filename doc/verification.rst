@@ -271,8 +271,9 @@ light-load phase of the mixed run catches the valid bit that is never
 cleared, and the trials on the framed queue's next packet catch
 ``past_complete`` stuck at 1. The slice's rows below give the survivors of
 that run.
-Mutants that survive change only what the specification leaves free, or are
-equivalent to the design. ``make prove-mutants`` runs the formal proofs named
+Most mutants that survive change only what the specification leaves free, or
+are equivalent to the design; the rows below say which, and which are caught
+only outside the sign-off benches. ``make prove-mutants`` runs the formal proofs named
 below on the frozen RTL (about 11 minutes on one core), and each proof fails
 on a broken copy of the RTL. The equivalence checker decided none of these
 mutants within its budget.
@@ -318,20 +319,23 @@ mutants within its budget.
      - ``txg_req_retry.sv``, bit 4 of a constant address into the start memory of the retry queue inverted (runs/054)
      - Survives in the request partition's draw on the present bench. It was not analysed further.
    * - txg_top
-     - ``txg_slice_sched.sv:128`` in slice 3, bit 120 of ``after_found`` stuck at 1
-     - Survives. The look past the framed packet stops at ring index 56 or 57 when the packet ends later, which changes only which packet of slice 3 goes next (section Stream, the order of packets from different queues).
+     - ``txg_slice_sched.sv:237`` in slice 0, the reset value of ``next_complete`` stuck at 1
+     - Survives (runs/054). The reset also clears ``next_valid``, and ``next_complete`` is written whenever a packet to follow is chosen, so the reset value should never be read. This was not proved.
    * - txg_top
      - ``txg_req_arbiter.sv:31``, bit 1 of ``masked`` stuck at 1 in the queue pick
-     - Survives. Queue 1 counts as after every queue above it, and not after queue 0, so it starts packets more often than its turn. The order is free by section Stream. The workload run fails on it with ``+seed=2``, 3, 5, 8 or 9, but not with the default seed, even over a window of 30,000 cycles. The Throughput paragraph names the conditions that full rate needs but does not promise it for every seed, and the design itself idles on 4 of 40 seeds, so the bench holds the default seed only.
+     - Survives. Queue 1 counts as after every queue above it, and not after queue 0, so it starts packets more often than its turn. The order is free by section Stream.
    * - txg_top
-     - ``txg_top_slice_buffer.sv:69``, slice 0's ``tx_complete`` inverted
-     - Caught by latency, in the trial for slice 0 with an incomplete packet behind a one-line packet in the stream buffer.
+     - ``txg_top_slice_buffer.sv:69``, slice 0's ``tx_complete`` inverted in the tail entry's complete flag
+     - Survives (runs/054). Before the load rule the latency trial with an incomplete packet behind a one-line packet in the stream buffer caught it. It was not analysed further on the present RTL.
+   * - txg_top
+     - ``txg_top_stock.sv:80``, ``allocated > RING`` stuck at 0, so the engine is never under load
+     - Survives the top's bench, whose workload run uses the default link and the least-loaded source. ``make throughput`` catches it: in a copy of the RTL with the flag held low, 6 of 16 draws with the random source at Q = 4 idle (8 of each link, up to 44 cycles).
    * - txg_top
      - ``txg_req_gen.sv:398``, bit 10 of ``active`` stuck at 0 in ``ring_quiet`` (control)
      - Undecided. A slice starts a packet only once the packet's last line is requested, so a queue with a packet open in the generator should always hold a slot, with its ring credit below full whenever ``active`` is set. That invariant spans the whole top and was not proved, and the equivalence checker gave no answer on the request partition alone.
    * - txg_top
-     - ``txg_slice_slots.sv:254`` in slice 2, ``advance && next_valid`` stuck at 1 in ``next_read_any`` (control)
-     - Caught by banks, in slice 2 of the phase with lines of one bank against one-line packets. The framer does not give way after a one-line packet, and a line of local queue 3 is lost.
-   * - txg_top
      - ``txg_req_gen.sv:298``, ``line_valid`` stuck at 1 in the slot allocation (control)
      - Equivalent, proved in two parts. ``formal/gen_alloc`` (8 s) shows that the records equal the mutant's whenever ``alloc_valid`` is set, and ``formal/slots_record`` (z3 k-induction, 10 min) that ``txg_slice_slots`` ignores the record fields while ``alloc_valid`` is low. That the slots are the only readers of ``alloc_*`` rests on reading the RTL.
+   * - txg_top
+     - ``txg_req_desc_check.sv:137``, bit 0 of the queue inverted in the lookup of the open packet's D + 1 exemption (control)
+     - Survives (runs/054). A descriptor that follows D + 1 stored descriptors of an open packet is taken even when the store or its queue is full; with the bit flipped the exemption is read for the neighbouring queue. The limits run drops such descriptors while the store has room, so by reading the test the exemption is not needed there; this was not traced.
