@@ -108,6 +108,18 @@ def run(binary, queues, source, mode, seed, work):
     return dict(queues=queues, source=source, mode=mode, seed=seed, **judge(output))
 
 
+def judge_all(results):
+    """Return the problems: broken runs and draws with idle cycles."""
+    problems = []
+    for result in results:
+        name = "Q = {queues} {source} source, {mode} link, seed {seed}".format(**result)
+        if result["broken"]:
+            problems.append(f"{name}: {result['broken']}")
+        elif result["idle_cycles"]:
+            problems.append(f"{name}: {result['idle_cycles']} idle cycles")
+    return problems
+
+
 def rate(idle, megahertz):
     """Return the stream rate in GB/s over the window with the given idle cycles."""
     return 64 * (WINDOW_CYCLES - idle) / WINDOW_CYCLES * megahertz / 1000
@@ -154,13 +166,7 @@ def main():
         writer = csv.DictWriter(file, fieldnames=list(results[0]))
         writer.writeheader()
         writer.writerows(results)
-    problems = []
-    for result in results:
-        name = "Q = {queues} {source} source, {mode} link, seed {seed}".format(**result)
-        if result["broken"]:
-            problems.append(f"{name}: {result['broken']}")
-        elif result["idle_cycles"]:
-            problems.append(f"{name}: {result['idle_cycles']} idle cycles")
+    problems = judge_all(results)
     worst = max((r["idle_cycles"] or 0) for r in results)
     print(f"throughput: {sum(1 for r in results if r['idle_cycles'] == 0)} of {len(results)} draws "
           f"without an idle cycle, the worst {worst} idle cycles "

@@ -24,48 +24,40 @@ BENCH FAIL packet of queue 3 ends early (cycle 9000, 9375000)
 """
 
 
-def result(queues, mode, seed, output):
-    print(f"judging Q = {queues} {mode} seed {seed}", flush=True)
-    return dict(queues=queues, mode=mode, seed=seed, **throughput.judge(output))
+def result(queues, source, mode, seed, output):
+    print(f"judging Q = {queues} {source} source, {mode} link, seed {seed}", flush=True)
+    return dict(queues=queues, source=source, mode=mode, seed=seed, **throughput.judge(output))
 
 
 class Judge(unittest.TestCase):
     def test_clean_run_passes(self):
-        self.assertEqual(throughput.compare([result(4, "random", 1, PASSED)], {}), [])
+        self.assertEqual(throughput.judge_all([result(4, "least", "random", 1, PASSED)]), [])
 
-    def test_unlisted_idle_fails(self):
-        problems = throughput.compare([result(4, "fixed", 2, IDLE)], {})
+    def test_idle_fails(self):
+        problems = throughput.judge_all([result(4, "random", "fixed", 2, IDLE)])
         self.assertEqual(len(problems), 1)
-        self.assertIn("not on the list of misses", problems[0])
+        self.assertIn("14 idle cycles", problems[0])
 
-    def test_listed_idle_passes(self):
-        self.assertEqual(throughput.compare([result(4, "fixed", 2, IDLE)], {(4, "fixed", 2): 14}), [])
-
-    def test_changed_miss_fails(self):
-        problems = throughput.compare([result(4, "fixed", 2, IDLE)], {(4, "fixed", 2): 9})
-        self.assertIn("the list of misses gives 9", problems[0])
-
-    def test_mended_miss_fails(self):
-        problems = throughput.compare([result(4, "fixed", 2, PASSED)], {(4, "fixed", 2): 14})
-        self.assertIn("the list of misses gives 14", problems[0])
+    def test_one_idle_draw_among_clean_ones_fails(self):
+        problems = throughput.judge_all([result(4, "least", "random", 1, PASSED),
+                                         result(10, "random", "fixed", 3, IDLE),
+                                         result(10, "least", "fixed", 3, PASSED)])
+        self.assertEqual(len(problems), 1)
+        self.assertIn("Q = 10 random source, fixed link, seed 3", problems[0])
 
     def test_other_failure_fails(self):
-        problems = throughput.compare([result(10, "random", 5, BROKEN)], {})
+        problems = throughput.judge_all([result(10, "least", "random", 5, BROKEN)])
         self.assertIn("ends early", problems[0])
 
     def test_missing_figures_fail(self):
-        problems = throughput.compare([result(10, "random", 5, "BENCH PASS\n")], {})
+        problems = throughput.judge_all([result(10, "least", "random", 5, "BENCH PASS\n")])
         self.assertIn("no stream figures", problems[0])
 
     def test_crash_fails(self):
-        problems = throughput.compare([result(10, "random", 6, "FIGURE stream_gbps 61.42\n"
-                                                                  "FIGURE stream_idle_cycles 0\n"
-                                                                  "Segmentation fault\n")], {})
+        problems = throughput.judge_all([result(10, "random", "random", 6, "FIGURE stream_gbps 61.42\n"
+                                                                           "FIGURE stream_idle_cycles 0\n"
+                                                                           "Segmentation fault\n")])
         self.assertIn("no BENCH PASS", problems[0])
-
-    def test_miss_not_drawn_fails(self):
-        problems = throughput.compare([result(4, "random", 1, PASSED)], {(4, "random", 2): 3})
-        self.assertIn("not drawn", problems[0])
 
 
 if __name__ == "__main__":
