@@ -141,15 +141,15 @@ The figures are the same in both revisions and in both modes, because the
 ECO rounds change no clock tree cell (``make measure-flat`` and
 ``make measure-flat-eco``, runs/052).
 
-The latest sink of the block is reached at 563.2 ps at SS (398.3 ps at FF),
+The latest sink of the block is reached at 570.5 ps at SS (399.0 ps at FF),
 within the 595 ps insertion limit, and the registers of the whole block
-spread over 61.0 ps at SS (33.9 ps at FF), within the 100 ps skew limit. The
+spread over 72.8 ps at SS (34.9 ps at FF), within the 100 ps skew limit. The
 SRAMs are clocked about 45 ps ahead of their registers, to give their inputs
 hold margin, and are not counted in that spread. Counted with the
-registers, the spread is 96.9 ps at SS and 57.4 ps at FF on these layouts
-(SRAM clock pins at 424.5 to 463.3 ps at SS, runs/053). In release 1.0 it was
-108.4 ps at SS (runs/047), over the 100 ps limit if the limit is read to
-cover the SRAMs.
+registers, the spread is 108.7 ps at SS and 64.1 ps at FF on these layouts
+(SRAM clock pins at 424.3 to 464.6 ps at SS, runs/054), over the 100 ps
+limit if the limit is read to cover the SRAMs, as in release 1.0 (108.4 ps
+at SS, runs/047).
 
 Resets
 ------
@@ -459,12 +459,13 @@ Known misses
 ------------
 
 - The sign-off command's IR check at the top loads each partition's whole
-  current at the column of its centre node and reads 2.86% on VDD and 3.18%
+  current at the column of its centre node and reads 2.85% on VDD and 3.17%
   on VSS there, against the top's 1.5% share. With each partition's power
   spread over its straps, the top's grid drops at most 0.230% under the
-  partitions and 0.731% at its own cells (``make measure-ir``, runs/053).
+  partitions and 0.733% at its own cells (``make measure-ir``, runs/054).
 - The SRAMs are clocked about 45 ps ahead of their registers. Counted with
-  the registers, the spread is 96.9 ps at SS (runs/053).
+  the registers, the spread is 108.7 ps at SS (SRAM clock pins at 424.3 to
+  464.6 ps, registers at 460.2 to 533.0 ps, runs/054).
 - The sign-off DRC of the top covers 570 of its 2,850 windows.
 - The port budgets count from a register at the mean clock arrival, which
   the timer picks when it reads the constraints. With several corners

@@ -177,3 +177,13 @@ revision +11.0 ps setup at SS. The SRAM clock pins are at 424.3 to 464.6 ps
 and the registers at 460.2 to 533.0 ps at SS. ``make measure-holds`` counts
 2,220, 375 and 7,671 hold cells; the top's rose from 5,579, most of it the
 post-route repair's 1,008 buffers on the extracted routes.
+
+The top's base run (started at 01:51, 14 cores, alone) ended SIGNOFF OPEN
+on ``ir`` and ``levels``, with 27 checks passing: setup +52.5 ps at SS and
+hold +6.3 ps at FF through the partitions' views, 350.3 mW, coverage with 2
+of 847 points left out, 26 of 30 and 17 of 20 mutants, DRC on 570 of 2,850
+windows. The ``ir`` item is the tool row of ``signoff/pending`` (2.851% and
+3.168% at slice 1's node); ``make measure-ir`` reads 0.230% under the
+partitions and 0.733% at the top's cells. ``levels`` reads the slice's run
+as OPEN, its mutant row. The run took about 87 minutes, against about two
+hours in runs/053.

@@ -79,21 +79,22 @@ txg_top,bench_latency_24_lines_cycles,11
 txg_top,bench_latency_24_lines_offset_cycles,12
 txg_top,bench_latency_one_line_cycles,11
 txg_top,bench_latency_short_cycles,11
+txg_top,bench_request_idle_cycles,0
 txg_top,bench_stream_gbps,61.42
 txg_top,bench_stream_idle_cycles,0
-txg_top,cell_area_um2,4623.84
+txg_top,cell_area_um2,4928.84
 txg_top,core_area_um2,272056
 txg_top,die_area_um2,274452
 txg_top,excepted_endpoints,240
 txg_top,exceptions,10
-txg_top,hold_slack_ns,0.010024
+txg_top,hold_slack_ns,0.006343
 txg_top,max_delays_ns,1
 txg_top,period_ns,1.04167
-txg_top,power_mw,351.129
-txg_top,setup_slack_ns,0.084119
-txg_top,synth_cells,17405
-txg_top,timed_endpoints,34670
-txg_top,wire_length_um,762283
+txg_top,power_mw,350.314
+txg_top,setup_slack_ns,0.052486
+txg_top,synth_cells,17630
+txg_top,timed_endpoints,34876
+txg_top,wire_length_um,802321
 txg_top_eco,bench_latency_24_lines_cycles,11
 txg_top_eco,bench_latency_24_lines_offset_cycles,12
 txg_top_eco,bench_latency_one_line_cycles,11
