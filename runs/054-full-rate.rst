@@ -187,3 +187,15 @@ windows. The ``ir`` item is the tool row of ``signoff/pending`` (2.851% and
 partitions and 0.733% at the top's cells. ``levels`` reads the slice's run
 as OPEN, its mutant row. The run took about 87 minutes, against about two
 hours in runs/053.
+
+Test command
+------------
+
+On a clean clone of 8e399f3 with an empty HOME, ``make test`` (69 unit
+tests), ``make synth`` of the three levels, ``make place``,
+``check-floorplan``, ``equiv-placed`` and ``early`` of the slice passed. An
+earlier clone failed ``make test`` on the unit tests of the list of misses,
+which 8e399f3 rewrote. ``make throughput`` passed on a clean clone of
+c2fee2e (the same script logic) in 15 minutes at 4 jobs beside the top's
+run. ``make bench-check`` was not run as such; its three function groups
+ran inside the sign-off runs above on the same bench.
