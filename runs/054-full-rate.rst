@@ -199,3 +199,9 @@ which 8e399f3 rewrote. ``make throughput`` passed on a clean clone of
 c2fee2e (the same script logic) in 15 minutes at 4 jobs beside the top's
 run. ``make bench-check`` was not run as such; its three function groups
 ran inside the sign-off runs above on the same bench.
+
+The top's 1.0 GHz run (started at 03:19, alone) ended SIGNOFF OPEN on the
+same two items, with 28 checks passing: setup +11.0 ps at SS and hold
++6.4 ps at FF at 1,000 ps, 358.7 mW, the same mutant counts, ``ir`` 2.916%
+and 3.240% at slice 1's node, and ``make measure-ir-eco`` 0.235% under the
+partitions and 0.765% at the top's cells. It took about 80 minutes.
