@@ -205,3 +205,9 @@ same two items, with 28 checks passing: setup +11.0 ps at SS and hold
 +6.4 ps at FF at 1,000 ps, 358.7 mW, the same mutant counts, ``ir`` 2.916%
 and 3.240% at slice 1's node, and ``make measure-ir-eco`` 0.235% under the
 partitions and 0.765% at the top's cells. It took about 80 minutes.
+
+``.ci/run`` then ran whole on a clean clone of 953460d with an empty HOME
+and nothing else on the machine, and passed in 1,433 s: the slice's function
+run PARTIAL with ``mutants`` open (its pending row), the request
+partition's and the top's PARTIAL with every group that ran passing, and
+the 128 throughput draws without an idle cycle.
