@@ -233,8 +233,11 @@ class Engine:
             self.count("drop_empty")
             return "drop_empty"
 
+        # without end of packet, the (D + 1)th descriptor already makes the
+        # packet too long
         buffers = self.open[q] + [descriptor]
-        if (len(buffers) > self.sizes.max_descriptors
+        descriptor_limit = self.sizes.max_descriptors - (0 if descriptor.eop else 1)
+        if (len(buffers) > descriptor_limit
                 or lines_per_packet(buffers) > self.sizes.ring):
             self.count("drop_long")
             self.open[q] = []

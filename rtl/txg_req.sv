@@ -64,11 +64,11 @@ module txg_req
   logic [QUEUE_COUNT-1:0]  free_return;
 
   // descriptor checks to store
-  logic [QUEUE_COUNT-1:0]  fifo_full;
-  logic [QUEUE_COUNT-1:0]  fifo_nearly_full;
+  logic [QUEUE_COUNT-1:0]  queue_closed;
   logic                    store_full;
   logic                    store_nearly_full;
   logic                    store_busy;
+  logic                    close_ok;
   logic                    arrive_valid;
   logic [5:0]              arrive_queue;
   logic                    store_valid;
@@ -165,11 +165,11 @@ module txg_req
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc_data         (desc_data),
-    .fifo_full         (fifo_full),
-    .fifo_nearly_full  (fifo_nearly_full),
+    .queue_closed      (queue_closed),
     .store_full        (store_full),
     .store_nearly_full (store_nearly_full),
     .store_busy        (store_busy),
+    .close_ok          (close_ok),
     .arrive_valid      (arrive_valid),
     .arrive_queue      (arrive_queue),
     .store_valid       (store_valid),
@@ -206,11 +206,11 @@ module txg_req
     .store_dest        (store_dest),
     .discard_valid     (discard_valid),
     .discard_count     (discard_count),
-    .fifo_full         (fifo_full),
-    .fifo_nearly_full  (fifo_nearly_full),
+    .queue_closed      (queue_closed),
     .store_full        (store_full),
     .store_nearly_full (store_nearly_full),
     .store_busy        (store_busy),
+    .close_ok          (close_ok),
     .has_complete      (has_complete),
     .head_valid        (head_valid),
     .finish_valid      (finish_valid),

@@ -15,11 +15,11 @@ module txg_req_desc_check
   input  logic [127:0]           desc_data,
 
   // FIFO state from the store
-  input  logic [QUEUE_COUNT-1:0] fifo_full,
-  input  logic [QUEUE_COUNT-1:0] fifo_nearly_full,
+  input  logic [QUEUE_COUNT-1:0] queue_closed,
   input  logic                   store_full,
   input  logic                   store_nearly_full,
   input  logic                   store_busy,
+  input  logic                   close_ok,
 
   // arrival stage, for the store's lookups
   output logic                   arrive_valid,
@@ -47,6 +47,7 @@ module txg_req_desc_check
   localparam int RING_SLOTS = 256 / QUEUES_PER_SLICE;
   localparam int FIFO_WORDS = 256 / QUEUE_COUNT;
   localparam logic [4:0] DESC_LIMIT = 5'(FIFO_WORDS + 1);
+  localparam logic [4:0] OPEN_LIMIT = 5'(FIFO_WORDS);
   localparam logic [10:0] LINE_LIMIT = 11'(RING_SLOTS);
   localparam logic [5:0] QUEUE_LIMIT = 6'(QUEUE_COUNT);
 
@@ -102,12 +103,16 @@ module txg_req_desc_check
   logic             take;
   logic [5:0]       in_queue;
   logic             in_known;
+  logic             in_eop;
   logic             in_pending;
-  logic [63:0]      full_wide;
-  logic [63:0]      nearly_wide;
+  logic [63:0]      closed_wide;
   logic [63:0]      open_full_wide;
+  logic [63:0]      discarding_wide;
+  logic             drop_next;
+  logic             needs_word;
   logic             blocked;
   logic             any_pending;
+  logic [2:0]       close_hold;
 
   logic             unused_desc;
 
@@ -117,28 +122,41 @@ module txg_req_desc_check
   assign take = desc_valid & desc_ready;
   assign in_queue = desc_data[DESC_QUEUE_LSB +: 6];
   assign in_known = in_queue < QUEUE_LIMIT;
+  assign in_eop = desc_data[DESC_EOP_BIT];
   assign in_pending = (a1_valid & (a1_queue == in_queue)) | (a2_valid & (a2_queue == in_queue));
-  assign full_wide = 64'(fifo_full);
-  assign nearly_wide = 64'(fifo_nearly_full);
+  assign closed_wide = 64'(queue_closed);
   assign open_full_wide = 64'(open_full);
+  assign discarding_wide = 64'(discarding);
 
   // A descriptor still in the checks may take the last word, so the next one
-  // waits on one word less. A queue whose open packet already holds D + 1
-  // descriptors can only drop what comes next, so it never blocks. The port
-  // also waits while a dropped packet's words are marked.
+  // waits on one word less. A descriptor for a queue that is discarding a
+  // dropped packet, or one without end of packet for a queue whose open
+  // packet already holds D descriptors, is only dropped and never waits,
+  // unless a descriptor of its queue is still in the checks and may change
+  // that. While no word is free
+  // and no packet is complete, an end of packet goes in to close its queue,
+  // and the port then waits until the store has marked the queue closed. A
+  // closed queue's descriptors wait until its head reaches the last word.
+  // The port also waits while a dropped packet's words are marked.
   assign any_pending = a1_valid | a2_valid;
+  assign drop_next = (discarding_wide[in_queue] | (open_full_wide[in_queue] & ~in_eop)) & ~in_pending;
+  assign needs_word = in_known & ~drop_next;
 
   always_comb begin
-    if (in_pending) begin
-      blocked = in_known & nearly_wide[in_queue];
+    blocked = needs_word & closed_wide[in_queue];
+    if (needs_word && (any_pending ? store_nearly_full : store_full) && !(close_ok && in_eop && !any_pending)) begin
+      blocked = 1'b1;
+    end
+    if (store_busy || close_hold != '0) begin
+      blocked = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_hold <= '0;
     end else begin
-      blocked = in_known & full_wide[in_queue] & ~open_full_wide[in_queue];
-    end
-    if (in_known && !open_full_wide[in_queue] && (any_pending ? store_nearly_full : store_full)) begin
-      blocked = 1'b1;
-    end
-    if (store_busy) begin
-      blocked = 1'b1;
+      close_hold <= {close_hold[1:0], take & needs_word & store_full};
     end
   end
 
@@ -229,7 +247,9 @@ module txg_req_desc_check
   assign a2_checked = a2_valid & a2_known;
   assign a2_lone_zero = a2_zero & ~a2_eop & ~a2_discarding;
   assign a2_empty_packet = a2_zero & a2_eop & ~a2_discarding & (a2_open_descs == '0);
-  assign a2_too_long = (a2_next_descs > DESC_LIMIT) | (a2_next_lines > LINE_LIMIT);
+  // A descriptor without end of packet that would be the packet's D + 1th
+  // already makes it too long.
+  assign a2_too_long = (a2_next_descs > (a2_eop ? DESC_LIMIT : OPEN_LIMIT)) | (a2_next_lines > LINE_LIMIT);
   assign a2_long_packet = ~a2_discarding & ~a2_lone_zero & ~a2_empty_packet & a2_too_long;
   assign a2_accept = ~a2_discarding & ~a2_lone_zero & ~a2_empty_packet & ~a2_too_long;
 
@@ -272,7 +292,7 @@ module txg_req_desc_check
 
   always_comb begin
     for (int q = 0; q < QUEUE_COUNT; q++) begin
-      open_full[q] = open_descs[q] == DESC_LIMIT;
+      open_full[q] = open_descs[q] == OPEN_LIMIT;
     end
   end
 

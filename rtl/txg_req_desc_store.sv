@@ -26,11 +26,11 @@ module txg_req_desc_store
   input  logic [4:0]             discard_count,
 
   // FIFO state
-  output logic [QUEUE_COUNT-1:0] fifo_full,
-  output logic [QUEUE_COUNT-1:0] fifo_nearly_full,
+  output logic [QUEUE_COUNT-1:0] queue_closed,
   output logic                   store_full,
   output logic                   store_nearly_full,
   output logic                   store_busy,
+  output logic                   close_ok,
   output logic [QUEUE_COUNT-1:0] has_complete,
 
   // head descriptors held by the generator
@@ -53,10 +53,16 @@ module txg_req_desc_store
 
   // The queues share the 256 words. Each queue is a list through the words,
   // and its tail is an empty word taken ahead, so that a descriptor and the
-  // address of the word after it go in with one write.
+  // address of the word after it go in with one write. No queue has a limit
+  // of its own: a descriptor waits only while no word is free.
+  //
+  // While no word is free and no packet is complete in any queue, no word
+  // would ever free again. An end of packet then goes into its queue's tail
+  // word itself, linked to itself, and closes the queue: the queue takes
+  // nothing more until the head reaches that word, which is then kept as the
+  // queue's tail again rather than freed. So every queue can hold an open
+  // packet of D descriptors and still take its end of packet.
   localparam int WORDS = 256;
-  localparam logic [4:0] FILL_LIMIT = 5'd31;
-  localparam logic [4:0] FILL_NEARLY = 5'd30;
   localparam logic [8:0] FREE_AT_RESET = 9'(WORDS - QUEUE_COUNT);
 
   // stored word layout
@@ -70,6 +76,7 @@ module txg_req_desc_store
   localparam int DEST_LSB = 69;
   localparam int SKIP_BIT = 76;
   localparam int NEXT_LSB = 80;
+  localparam int WORD_BITS = NEXT_LSB + 8;
 
   typedef enum logic [2:0] {
     WALK_IDLE,
@@ -82,8 +89,12 @@ module txg_req_desc_store
   // per-queue lists and counts
   logic [7:0]             head_address [QUEUE_COUNT];
   logic [7:0]             tail_address [QUEUE_COUNT];
-  logic [4:0]             fill [QUEUE_COUNT];
-  logic [5:0]             complete [QUEUE_COUNT];
+  logic [7:0]             fill [QUEUE_COUNT];
+  logic [7:0]             complete [QUEUE_COUNT];
+  logic [QUEUE_COUNT-1:0] closed;
+  logic [QUEUE_COUNT-1:0] reopen;
+  logic                   none_complete;
+  logic                   last_word;
   logic [QUEUE_COUNT-1:0] loading;
   logic [QUEUE_COUNT-1:0] need_load;
 
@@ -106,19 +117,21 @@ module txg_req_desc_store
   logic [QUEUE_COUNT-1:0] a2_select;
   logic [7:0]             a2_tail;
   logic                   a2_no_complete;
-  logic [4:0]             a2_fill;
+  logic                   a2_close;
+  logic [7:0]             a2_fill;
   logic                   flush;
-  logic [4:0]             drop_keep;
-  logic [4:0]             drop_count;
+  logic                   close;
+  logic [7:0]             drop_keep;
+  logic [7:0]             drop_count;
   logic [127:0]           store_word;
   logic [127:0]           skip_word;
 
   // marking a dropped packet's words
   walk_state_t            walk_state;
   logic [QUEUE_COUNT-1:0] walk_queue;
-  logic [4:0]             walk_keep;
-  logic [4:0]             walk_count;
-  logic [4:0]             walk_index;
+  logic [7:0]             walk_keep;
+  logic [7:0]             walk_count;
+  logic [7:0]             walk_index;
   logic [7:0]             walk_address;
   logic [7:0]             walk_next;
   logic [7:0]             walk_head;
@@ -128,8 +141,8 @@ module txg_req_desc_store
   logic                   walk_queue_load;
   logic                   pending_valid;
   logic [QUEUE_COUNT-1:0] pending_queue;
-  logic [4:0]             pending_keep;
-  logic [4:0]             pending_count;
+  logic [7:0]             pending_keep;
+  logic [7:0]             pending_count;
 
   // head loads
   logic                   load_go;
@@ -152,7 +165,7 @@ module txg_req_desc_store
   logic                   sram_enable;
   logic                   sram_write;
   logic [7:0]             sram_address;
-  logic [127:0]           sram_data;
+  logic [WORD_BITS-1:0]   sram_data;
   logic [127:0]           sram_read;
 
   // look up the arriving queue
@@ -176,13 +189,19 @@ module txg_req_desc_store
     end
   end
 
+  // The checks let a descriptor through while no word is free only to close
+  // its queue. A word that frees later than the arrival stage is not yet in
+  // free_word, so the choice is made here.
   always_ff @(posedge clk) begin
     if (arrive_valid) begin
       a2_select <= a1_select;
       a2_tail <= a1_tail;
       a2_no_complete <= a1_no_complete;
+      a2_close <= free_count == '0;
     end
   end
+
+  assign close = store_valid & a2_close;
 
   // A packet with no complete packet ahead of it may hold the head or an
   // in-flight load, so a drop clears the whole queue. Otherwise its
@@ -200,8 +219,8 @@ module txg_req_desc_store
   end
 
   assign walk_queue_load = load_done & ((stage2_queue & a2_select) != '0);
-  assign drop_keep = flush ? '0 : a2_fill - discard_count - 5'(walk_queue_load);
-  assign drop_count = flush ? a2_fill : discard_count;
+  assign drop_keep = flush ? '0 : a2_fill - 8'(discard_count) - 8'(walk_queue_load);
+  assign drop_count = flush ? a2_fill : 8'(discard_count);
 
   // find the lowest free word, one cycle ahead
   // A store comes at most every other cycle, so the word that one store
@@ -233,7 +252,7 @@ module txg_req_desc_store
     store_word[EOP_BIT] = store_eop;
     store_word[MARK_BIT] = store_mark;
     store_word[DEST_LSB +: DEST_BITS] = store_dest;
-    store_word[NEXT_LSB +: 8] = free_word;
+    store_word[NEXT_LSB +: 8] = a2_close ? a2_tail : free_word;
   end
 
   always_comb begin
@@ -322,7 +341,7 @@ module txg_req_desc_store
         end
         WALK_WRITE: begin
           if (walk_write) begin
-            walk_state <= (walk_index == walk_keep + walk_count - 5'd1) ? WALK_IDLE : WALK_READ;
+            walk_state <= (walk_index == walk_keep + walk_count - 8'd1) ? WALK_IDLE : WALK_READ;
           end
         end
         default: begin
@@ -342,7 +361,7 @@ module txg_req_desc_store
       walk_keep <= pending_keep;
       walk_count <= pending_count;
     end else if (walk_state == WALK_DRAIN && load_done && (stage2_queue & walk_queue) != '0) begin
-      walk_keep <= walk_keep - 5'd1;
+      walk_keep <= walk_keep - 8'd1;
     end
     if (discard_valid && (walk_state != WALK_IDLE || pending_valid)) begin
       pending_queue <= a2_select;
@@ -358,11 +377,11 @@ module txg_req_desc_store
     end else if (walk_back) begin
       walk_next <= sram_read[NEXT_LSB +: 8];
       if (walk_index < walk_keep) begin
-        walk_index <= walk_index + 5'd1;
+        walk_index <= walk_index + 8'd1;
         walk_address <= sram_read[NEXT_LSB +: 8];
       end
     end else if (walk_write) begin
-      walk_index <= walk_index + 5'd1;
+      walk_index <= walk_index + 8'd1;
       walk_address <= walk_next;
     end
   end
@@ -381,12 +400,12 @@ module txg_req_desc_store
   always_ff @(posedge clk) begin
     if (store_valid) begin
       sram_address <= a2_tail;
-      sram_data <= store_word;
+      sram_data <= store_word[WORD_BITS-1:0];
     end else if (load_go) begin
       sram_address <= load_address;
     end else if (walk_read || walk_write) begin
       sram_address <= walk_address;
-      sram_data <= skip_word;
+      sram_data <= skip_word[WORD_BITS-1:0];
     end
   end
 
@@ -395,7 +414,7 @@ module txg_req_desc_store
     .ce_in   (sram_enable),
     .we_in   (sram_write),
     .addr_in (sram_address),
-    .wd_in   (sram_data),
+    .wd_in   ({(128 - WORD_BITS)'(0), sram_data}),
     .rd_out  (sram_read)
   );
 
@@ -440,7 +459,12 @@ module txg_req_desc_store
   assign flush_queue = a2_select;
 
   // take a word for each store, give back each word the head has left
-  assign give_word = load_done;
+  // The head reaching a closed queue's last word keeps it as the tail.
+  // Only a closed queue's last word links to itself.
+  assign last_word = sram_read[NEXT_LSB +: 8] == stage2_address;
+  assign reopen = (load_done & last_word) ? stage2_queue & closed : '0;
+
+  assign give_word = load_done & (reopen == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -450,13 +474,13 @@ module txg_req_desc_store
       free_count <= FREE_AT_RESET;
     end else begin
       for (int w = 0; w < WORDS; w++) begin
-        if (store_valid && free_word == 8'(w)) begin
+        if (store_valid && !a2_close && free_word == 8'(w)) begin
           used[w] <= 1'b1;
         end else if (give_word && stage2_address == 8'(w)) begin
           used[w] <= 1'b0;
         end
       end
-      case ({store_valid, give_word})
+      case ({store_valid && !a2_close, give_word})
         2'b10:   free_count <= free_count - 9'd1;
         2'b01:   free_count <= free_count + 9'd1;
         default: free_count <= free_count;
@@ -472,17 +496,23 @@ module txg_req_desc_store
         tail_address[q] <= 8'(q);
         fill[q] <= '0;
       end
+      closed <= '0;
     end else begin
       for (int q = 0; q < QUEUE_COUNT; q++) begin
-        if (store_valid && a2_select[q]) begin
+        if (store_valid && !a2_close && a2_select[q]) begin
           tail_address[q] <= free_word;
+        end
+        if (close && a2_select[q]) begin
+          closed[q] <= 1'b1;
+        end else if (reopen[q]) begin
+          closed[q] <= 1'b0;
         end
         if (load_done && stage2_queue[q]) begin
           head_address[q] <= sram_read[NEXT_LSB +: 8];
         end
         case ({store_valid && a2_select[q], load_done && stage2_queue[q]})
-          2'b10:   fill[q] <= fill[q] + 5'd1;
-          2'b01:   fill[q] <= fill[q] - 5'd1;
+          2'b10:   fill[q] <= fill[q] + 8'd1;
+          2'b01:   fill[q] <= fill[q] - 8'd1;
           default: fill[q] <= fill[q];
         endcase
       end
@@ -515,9 +545,9 @@ module txg_req_desc_store
     end else begin
       for (int q = 0; q < QUEUE_COUNT; q++) begin
         if (store_valid && store_eop && a2_select[q] && !(finish_valid && finish_queue[q])) begin
-          complete[q] <= complete[q] + 6'd1;
+          complete[q] <= complete[q] + 8'd1;
         end else if (finish_valid && finish_queue[q] && !(store_valid && store_eop && a2_select[q])) begin
-          complete[q] <= complete[q] - 6'd1;
+          complete[q] <= complete[q] - 8'd1;
         end
       end
     end
@@ -526,14 +556,22 @@ module txg_req_desc_store
   // report the FIFO state
   always_comb begin
     for (int q = 0; q < QUEUE_COUNT; q++) begin
-      fifo_full[q] = fill[q] >= FILL_LIMIT;
-      fifo_nearly_full[q] = fill[q] >= FILL_NEARLY;
       has_complete[q] = complete[q] != '0;
     end
   end
 
+  assign queue_closed = closed;
   assign store_full = free_count == '0;
   assign store_nearly_full = free_count <= 9'd1;
   assign store_busy = (walk_state != WALK_IDLE) | pending_valid | discard_valid;
+  assign close_ok = store_full & none_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      none_complete <= 1'b1;
+    end else begin
+      none_complete <= has_complete == '0 && !(store_valid && store_eop);
+    end
+  end
 
 endmodule

@@ -10,7 +10,7 @@ module txg_tb;
   localparam int QUEUE_IDS = 64;
   localparam int R     = RING;
   localparam int D     = FIFO_DEPTH;
-  localparam int QUEUE_HOLD = 32;
+  localparam int FREE_WORDS = 256 - NQ;
   localparam int TAGS  = 1 << TAG_BITS;
   localparam int WHEEL = 1024;
   localparam longint unsigned ADDR_SPAN = 64'd1 << ADDR_BITS;
@@ -340,7 +340,8 @@ module txg_tb;
     open_descs[queue]++;
     open_lines[queue] += lines;
 
-    if (open_descs[queue] > D + 1 || open_lines[queue] > R) begin
+    // A D + 1th descriptor without end of packet already makes the packet too long.
+    if (open_descs[queue] > (eop ? D + 1 : D) || open_lines[queue] > R) begin
       expected_count[CNT_LONG]++;
       open_packet[queue] = null;
       discarding[queue] = !eop;
@@ -1846,6 +1847,8 @@ module txg_tb;
   // errors
 
   task automatic run_errors();
+    // free words, the generator's head and the input stage
+    localparam int PORT_HOLD = FREE_WORDS + 1 + 2;
     logic [11:0] bad [$] = '{12'h02C, 12'h030, 12'h0FC, 12'h100, 12'h404, 12'h800, 12'hFFC, 12'h001, 12'h006, 12'h013};
     logic [31:0] data;
     source_packet p;
@@ -1901,12 +1904,12 @@ module txg_tb;
     reg_expect(A_COUNT0 + 12'(4 * CNT_ENGINE), 32'hFFFF, 32'hFFFF);
     check_counters("saturation");
 
-    note("full descriptor FIFO");
+    note("full descriptor store");
     set_enable(0);
     check_status_idle();
     cfg_interleave = 1;
     taken = desc_taken;
-    for (int i = 0; i < QUEUE_HOLD + 4; i++) begin
+    for (int i = 0; i < PORT_HOLD + 4; i++) begin
       p = new_packet(6);
       add_random_buffer(p, 1, 0, urange(RS_MAIN, 1, 64), 1'b1);
       push(p);
@@ -1917,27 +1920,27 @@ module txg_tb;
     begin
       string log = "";
       int seen = desc_taken;
-      for (int i = 0; i < 300; i++) begin
+      for (int i = 0; i < 2 * PORT_HOLD + 100; i++) begin
         core_cycles(1);
         if (desc_taken != seen) begin
           log = {log, $sformatf(" q%0d@%0d", last_taken_queue, cycle)};
           seen = desc_taken;
         end
       end
-      // the queue's limit stored, then two more held in the input stage
-      if (desc_taken - taken != QUEUE_HOLD + 2)
+      note($sformatf("port took %0d descriptors", desc_taken - taken));
+      if (desc_taken - taken != PORT_HOLD)
         fail($sformatf("port took %0d descriptors while disabled, expected the first %0d of queue 6:%s",
-                       desc_taken - taken, QUEUE_HOLD + 2, log));
+                       desc_taken - taken, PORT_HOLD, log));
     end
     for (int i = 0; i < 200; i++) begin
-      if (desc_valid !== 1'b1 || desc_ready !== 1'b0) fail("desc_ready rose while the waiting queue's FIFO is full");
+      if (desc_valid !== 1'b1 || desc_ready !== 1'b0) fail("desc_ready rose while the store is full");
       core_cycles(1);
     end
     reg_expect(A_STATUS, 32'h1, 32'h1);
     set_enable(1);
     wait_drained(20000);
     check_status_idle();
-    check_counters("full FIFO");
+    check_counters("full store");
   endtask
 
   // limits
@@ -1947,6 +1950,7 @@ module txg_tb;
     longint unsigned a;
     int third_lines = R / 3 + 1;
     int half_lines  = R / 2 + 4;
+    int taken;
 
     cfg_credit_pool = 2047;
     power_on();
@@ -2089,6 +2093,55 @@ module txg_tb;
     if (expected_count[CNT_LONG] != 3 * NQ) fail($sformatf("model counted %0d long", expected_count[CNT_LONG]));
     check_status_idle();
     check_counters("every queue");
+
+    // drop at the D + 1th descriptor, before the end of packet comes
+    note("queue 5: too long at a D + 1th descriptor without end of packet");
+    p = new_packet(5);
+    for (int i = 0; i < D + 1; i++) add_random_buffer(p, 1, 0, 64, 1'b0);
+    push(p);
+    wait_source_empty(2000);
+    core_cycles(20);
+    if (expected_count[CNT_LONG] != 1) fail($sformatf("model counted %0d long", expected_count[CNT_LONG]));
+    check_counters("open packet of D + 1 descriptors");
+
+    // discard the rest, then send D + 1 descriptors with end of packet
+    p = new_packet(5);
+    add_random_buffer(p, 2, 0, 128, 1'b0);
+    add_random_buffer(p, 1, 0, 64, 1'b1);
+    push(p);
+    p = new_packet(5);
+    for (int i = 0; i < D + 1; i++) add_random_buffer(p, 1, 0, 64, i == D);
+    push(p);
+    wait_drained(4000);
+    if (expected_count[CNT_LONG] != 0 || expected_count[CNT_PACKETS] != 1)
+      fail($sformatf("model counted %0d long and %0d sent", expected_count[CNT_LONG], expected_count[CNT_PACKETS]));
+    check_counters("after the long packet");
+
+    // At Q = 4 and 8 the open packets of D descriptors take every word of
+    // the store, and no packet is complete until its end of packet goes in.
+    note("every queue: open packets of D descriptors, then their ends");
+    cfg_interleave = 1;
+    taken = desc_taken;
+    for (int round = 0; round <= D; round++) begin
+      for (int q = 0; q < NQ; q++) begin
+        p = new_packet(q);
+        add_random_buffer(p, 1, 0, 64, round == D);
+        push(p);
+      end
+    end
+    for (int n = 0; desc_taken - taken < NQ * (D + 1); n++) begin
+      core_cycles(1);
+      if (desc_valid !== 1'b1 && desc_taken > taken && desc_taken - taken < NQ * (D + 1))
+        fail("desc_valid dropped between descriptors");
+      if (n > 8 * NQ * (D + 1))
+        fail($sformatf("port took %0d of %0d descriptors, the last for queue %0d", desc_taken - taken,
+                       NQ * (D + 1), last_taken_queue));
+    end
+    note($sformatf("port took %0d descriptors", desc_taken - taken));
+    wait_drained(20000);
+    if (expected_count[CNT_PACKETS] != NQ) fail($sformatf("model sent %0d packets", expected_count[CNT_PACKETS]));
+    check_status_idle();
+    check_counters("open packets");
   endtask
 
   // core reset

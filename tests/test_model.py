@@ -151,15 +151,18 @@ class Drops(unittest.TestCase):
         e = engine()
         nine = [D(0x1000 + 0x100 * i, 64, 6, i == 8) for i in range(9)]
         self.assertEqual(e.descriptors(nine)[-1], "packet")
+        # the ninth descriptor without end of packet already drops it
         ten = [D(0x8000 + 0x100 * i, 64, 6, i == 9) for i in range(10)]
-        self.assertEqual(e.descriptors(ten)[-1], "drop_long")
+        self.assertEqual(e.descriptors(ten)[-2:], ["drop_long", "discard"])
         self.assertEqual(e.counters["drop_long"].value, 1)
         self.assertEqual(len(e.packets), 1)
 
     def test_zero_length_end_counts_as_descriptor(self):
         e = engine()
-        nine = [D(0x1000 + 0x100 * i, 64, 6, False) for i in range(9)]
-        self.assertEqual(e.descriptors(nine + [D(0, 0, 6, True)])[-1], "drop_long")
+        eight = [D(0x1000 + 0x100 * i, 64, 6, False) for i in range(8)]
+        self.assertEqual(e.descriptors(eight + [D(0, 0, 6, True)])[-1], "packet")
+        nine = [D(0x2000 + 0x100 * i, 64, 6, False) for i in range(9)]
+        self.assertEqual(e.descriptors(nine + [D(0, 0, 6, True)])[-2:], ["drop_long", "discard"])
 
     def test_zero_length_without_end(self):
         e = engine()
@@ -290,7 +293,7 @@ class BuildSize(unittest.TestCase):
         fit = [D(0x1000 + 0x100 * i, 64, 2, i == most - 1) for i in range(most)]
         self.assertEqual(e.descriptors(fit)[-1], "packet")
         over = [D(0x8000 + 0x100 * i, 64, 2, i == most) for i in range(most + 1)]
-        self.assertEqual(e.descriptors(over)[-1], "drop_long")
+        self.assertEqual(e.descriptors(over)[-2:], ["drop_long", "discard"])
 
     def test_queue_range(self):
         queues = self.sizes.queues
