@@ -185,10 +185,12 @@ module txg_top_arbiter
   end
 
   // Under load the stream starts only complete packets. When the load
-  // begins, and whenever the stream runs dry, it waits until the reserve of
-  // slots is in use, so that the packet on turn is complete from then on.
-  // The wait ends after 511 cycles, so that a link that holds its answers
-  // cannot stop complete packets.
+  // begins, it waits once until the reserve of slots is in use, so that the
+  // stream is as far behind the reads as the link's answers may be spread,
+  // and the packet on turn is complete from then on. The wait ends after 511
+  // cycles, so that a link that holds its answers cannot stop complete
+  // packets. While the load lasts, a complete packet starts as soon as the
+  // stream is free.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       refill        <= 1'b0;
@@ -200,7 +202,7 @@ module txg_top_arbiter
         refill        <= !reserve_met && refill_cycles != '1;
         refill_cycles <= refill_cycles + 9'd1;
       end else begin
-        refill        <= loaded && (!loaded_before || (!busy_next && complete_offers == '0));
+        refill        <= loaded && !loaded_before;
         refill_cycles <= '0;
       end
     end

@@ -30,7 +30,7 @@ module txg_top_stock
   logic [2:0]            free_seen;
   logic [COUNT_BITS-1:0] allocated;
   logic [COUNT_BITS-1:0] held;
-  logic [3:0]            quiet_cycles;
+  logic [3:0]            gap_cycles;
 
   // register the events
   always_ff @(posedge core_clk) begin
@@ -58,27 +58,29 @@ module txg_top_stock
     end
   end
 
-  // count the cycles since the last line came in
+  // count the cycles without a new read since the load began, up to 15
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      quiet_cycles <= '0;
-    end else if (line_seen != '0) begin
-      quiet_cycles <= '0;
-    end else if (quiet_cycles != '1) begin
-      quiet_cycles <= quiet_cycles + 4'd1;
+      gap_cycles <= '0;
+    end else if (!engaged) begin
+      gap_cycles <= '0;
+    end else if (!alloc_seen && gap_cycles != '1) begin
+      gap_cycles <= gap_cycles + 4'd1;
     end
   end
 
   // More than a ring's worth of slots in use means other work than one
-  // packet. The reserve is met, or the link has nothing more to give for
-  // now: every line read has arrived, or none has come for 15 cycles.
+  // packet. The reserve is met, or it is not needed: every line read has
+  // arrived, or the reads have missed 15 cycles since the load began, so
+  // that they come at less than a line per cycle and the stream keeps up
+  // without a reserve.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       engaged <= 1'b0;
       stocked <= 1'b0;
     end else begin
       engaged <= allocated > COUNT_BITS'(RING);
-      stocked <= allocated >= COUNT_BITS'(RESERVE_SLOTS) || held == allocated || quiet_cycles == '1;
+      stocked <= allocated >= COUNT_BITS'(RESERVE_SLOTS) || held == allocated || gap_cycles == '1;
     end
   end
 
