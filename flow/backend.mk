@@ -112,7 +112,7 @@ FLAT_LIFT_shift = scan_en
 # Clock insertion budgets at each partition, trunk/tree in ps, late at SS,
 # and the skew among one partition's registers and between partitions
 FLAT_SPLIT_SKEW = 50/30
-FLAT_SPLIT = u_req 380/205 u_slice0 320/265 u_slice1 320/265 u_slice2 320/265 u_slice3 320/265
+FLAT_SPLIT = u_req 370/215 u_slice0 320/265 u_slice1 320/265 u_slice2 320/265 u_slice3 320/265
 flat_period = $(if $(filter eco,$1),CORE_PERIOD_PS=$(ECO_PERIOD_PS),-u CORE_PERIOD_PS)
 flat_run = env $(call flat_period,$3) CORNER=$2 MODE=$1 LIFT_PORTS="$(FLAT_LIFT_$1)" SPLIT="$(FLAT_SPLIT)" SPLIT_SKEW=$(FLAT_SPLIT_SKEW) TOP=txg_top SDC=constraints/txg_top.$1.sdc \
 	NETLISTS="$(foreach level,txg_top $(BLACKBOXES_txg_top),build/$(level)/$3/$(level).v)" \

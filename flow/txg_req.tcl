@@ -1,13 +1,14 @@
 # Request partition settings
 
 # floorplan
-# The outline is the one frozen at RTL freeze, 2,617 sites by 352 rows (die
-# 143.478 x 97.2 um). Its height fits the west column of the top above the
-# lowest pin bands of slice 0. The shared descriptor store added cells since,
-# so the utilization rose from the 54% target towards its upper bound.
-set core_sites 2617
-set core_rows 352
-set core_margin 1.08
+# The outline is the one frozen at RTL freeze, a die of 143.478 x 97.2 um.
+# Its height fits the west column of the top above the lowest pin bands of
+# slice 0. The shared descriptor store added cells since, so the core takes
+# the die less a margin of two rows (0.54 um), 2,637 sites by 356 rows,
+# rather than four, to hold the utilization within its bound.
+set core_sites 2637
+set core_rows 356
+set core_margin 0.54
 set routing_layers {M2 M6}
 set clock_layers {M4 M6}
 
@@ -21,11 +22,11 @@ set macro_masters {fakeram_256x128 fakeram_256x64}
 set macro_halo 2.0
 set macro_orientations {R0 MY}
 set macro_places {
-  {fakeram_256x128 west 79.04 north  2.16 MY}
-  {fakeram_256x64  west 24.00 north  2.16 MY}
-  {fakeram_256x64  west 24.00 north 46.32 MY}
-  {fakeram_256x64  west 62.32 north  2.16 R0}
-  {fakeram_256x64  west 62.32 north 46.32 R0}
+  {fakeram_256x128 west 79.58 north  2.70 MY}
+  {fakeram_256x64  west 24.54 north  2.70 MY}
+  {fakeram_256x64  west 24.54 north 46.86 MY}
+  {fakeram_256x64  west 62.86 north  2.70 R0}
+  {fakeram_256x64  west 62.86 north 46.86 R0}
 }
 
 # pins in die coordinates
