@@ -564,13 +564,15 @@ module txg_req_desc_store
   assign store_full = free_count == '0;
   assign store_nearly_full = free_count <= 9'd1;
   assign store_busy = (walk_state != WALK_IDLE) | pending_valid | discard_valid;
+  // The count is a cycle old, so an end of packet that takes the last word
+  // does not yet count; the queue that closes behind it then drains anyway.
   assign close_ok = store_full & none_complete;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       none_complete <= 1'b1;
     end else begin
-      none_complete <= has_complete == '0 && !(store_valid && store_eop);
+      none_complete <= has_complete == '0;
     end
   end
 
