@@ -481,6 +481,7 @@ module txg_tb;
   longint window_start   = -1;
   longint window_end     = -1;
   longint window_bytes   = 0;
+  longint window_beats   = 0;
   longint window_idle    = 0;
   longint window_no_request = 0;
   realtime window_t0     = 0;
@@ -493,6 +494,13 @@ module txg_tb;
   longint slice_last_end [4] = '{default: -1000};
   int     incomplete_starts = 0;
   bit      trace_idle    = 0;
+
+  // busy queues
+  int     busy_queue [$];
+  bit     busy_feed      = 0;
+  bit     busy_watch     = 0;
+  longint busy_late      = 0;
+  longint busy_longest   = 0;
 
   // link model
 
@@ -943,6 +951,25 @@ module txg_tb;
                cycle, outstanding, unread, waiting);
   endfunction
 
+  // A complete packet must not wait behind an idle stream for longer than
+  // the 12 cycles of the latency bound, however few queues are busy.
+  function automatic void check_busy_idle();
+    int late = -1;
+    longint since = 0;
+    for (int q = 0; q < NQ; q++)
+      if (expected[q].size() > 0 && expected[q][0].complete_cycle >= 0 && expected[q][0].complete_cycle < cycle - 12 &&
+          (late < 0 || expected[q][0].complete_cycle < since)) begin
+        late = q;
+        since = expected[q][0].complete_cycle;
+      end
+    if (late < 0) return;
+    busy_late++;
+    if (cycle - since > busy_longest) busy_longest = cycle - since;
+    if (busy_late <= 8)
+      $display("idle cycle %0d: no packet open, queue %0d has held a complete packet of %0d lines since cycle %0d",
+               cycle, late, expected[late][0].lines, since);
+  endfunction
+
   task automatic sink_step(bit active);
     bit taken;
     if (active) begin
@@ -966,10 +993,13 @@ module txg_tb;
       if (window_end >= 0 && cycle == window_end) window_t1 = $realtime;
       if (window_start >= 0 && cycle >= window_start && cycle < window_end) begin
         if (d2h_valid !== 1'b1) window_no_request++;
-        if (taken) window_bytes += $countones(tx_tkeep);
-        else begin
+        if (taken) begin
+          window_bytes += $countones(tx_tkeep);
+          window_beats++;
+        end else begin
           window_idle++;
           if (trace_idle) trace_idle_cycle();
+          if (busy_watch && !sink_open) check_busy_idle();
         end
       end
     end
@@ -1373,9 +1403,104 @@ module txg_tb;
     cfg_interleave  = 1;
   endtask
 
+  // busy queues
+
+  // one queue on each of the given number of slices, at random local queues
+  function automatic void pick_busy_queues(int count);
+    int slices [4] = '{0, 1, 2, 3};
+    busy_queue.delete();
+    for (int i = 0; i < count; i++) begin
+      int j = urange(RS_MAIN, i, 3);
+      int slice = slices[j];
+      int queue;
+      slices[j] = slices[i];
+      slices[i] = slice;
+      do queue = 4 * urange(RS_MAIN, 0, QUEUES_PER_SLICE - 1) + slice; while (stray_queue[queue]);
+      busy_queue.push_back(queue);
+    end
+  endfunction
+
+  function automatic string busy_names();
+    string names = "";
+    foreach (busy_queue[i]) names = {names, $sformatf(" %0d", busy_queue[i])};
+    return names;
+  endfunction
+
+  // packets of a queue not yet started on tx, in the source or in the engine
+  function automatic int packets_waiting(int queue);
+    int n = expected[queue].size();
+    if (sink_open && sink_candidates[0] == queue) n--;
+    foreach (src_fifo[i]) if (src_fifo[i].queue == queue) n++;
+    foreach (src_active[i]) if (src_active[i].queue == queue) n++;
+    return n;
+  endfunction
+
+  function automatic source_packet busy_packet(int queue);
+    source_packet p = new_packet(queue);
+    add_random_buffer(p, 16, 0, 1024, 1'b1);
+    return p;
+  endfunction
+
+  // keep four packets of 16 lines waiting for every busy queue
+  task automatic feed_busy();
+    busy_feed = 1;
+    fork
+      while (busy_feed) begin
+        foreach (busy_queue[i])
+          while (packets_waiting(busy_queue[i]) < 4) push(busy_packet(busy_queue[i]));
+        core_cycles(1);
+      end
+    join_none
+  endtask
+
+  // Two busy queues over a fixed round trip of 200 cycles keep the engine
+  // under load with the stream running dry between packets, so a wait for
+  // the reserve of slots at every dry spell holds complete packets back.
+  task automatic busy_phase();
+    note("two busy queues over a fixed round trip of 200 cycles");
+    cfg_delay_min  = 200;
+    cfg_delay_max  = 200;
+    cfg_retry_pm   = 0;
+    cfg_storm_pm   = 0;
+    cfg_ready_pm   = 1000;
+    cfg_stall_pm   = 0;
+    cfg_gap_pm     = 0;
+    cfg_interleave = 2;
+    grow_credit_pool(512);
+    pick_busy_queues(2);
+    note($sformatf("busy queues%s", busy_names()));
+    window_start = cycle + 1000;
+    window_end   = window_start + 2000;
+    window_beats = 0;
+    busy_late    = 0;
+    busy_longest = 0;
+    busy_watch   = 1;
+    feed_busy();
+    wait (cycle > window_end);
+    busy_feed  = 0;
+    busy_watch = 0;
+    wait_drained(4000);
+    note($sformatf("%0d beats in %0d cycles, %0d idle cycles with a complete packet waiting", window_beats,
+                   window_end - window_start, busy_late));
+    if (busy_late > 0)
+      fail($sformatf("%0d idle cycles with a complete packet waiting over 12 cycles, the longest %0d cycles", busy_late,
+                     busy_longest));
+    check_status_idle();
+    check_counters("busy queues");
+  endtask
+
   // workload
 
   bit workload_feed = 0;
+
+  // one line of 64 bytes, or two to eight whole lines a buffer
+  function automatic source_packet workload_packet(int queue, bit one_line);
+    source_packet p;
+    if (!one_line) return aligned_packet(queue, R);
+    p = new_packet(queue);
+    add_random_buffer(p, 1, 0, 64, 1'b1);
+    return p;
+  endfunction
 
   // The link's round trip, the credits and the window can be set, so that the
   // same workload runs over other draws of the link:
@@ -1388,9 +1513,18 @@ module txg_tb;
   //   +source=random   keep six descriptors or more waiting for every queue
   //                    and present them in random order across the queues
   //                    (default: least, packets for the least-loaded queue)
+  //   +busy=K          only K queues (2 to 4), on K slices, each with four
+  //                    packets of 16 lines waiting; the window defaults to
+  //                    12,000 cycles from 2,000 cycles after CTRL.ENABLE, and
+  //                    an idle cycle between packets fails the run while a
+  //                    complete packet has waited for more than 12 cycles
+  //   +oneline         packets of one 64-byte line, which the port takes at
+  //                    half rate, so the window must carry half a beat a cycle
   task automatic run_workload();
     real gbps;
     int warmup = -1, length = 6000;
+    int busy = 0;
+    bit one_line;
     string rtt;
     string source_order;
     longint enabled_cycle;
@@ -1400,6 +1534,14 @@ module txg_tb;
     cfg_interleave  = 2;
     if ($value$plusargs("rtt=%s", rtt) && $sscanf(rtt, "%d:%d", cfg_delay_min, cfg_delay_max) != 2)
       fail($sformatf("+rtt=%s is not MIN:MAX", rtt));
+    void'($value$plusargs("busy=%d", busy));
+    one_line = $test$plusargs("oneline");
+    if (busy != 0 && (busy < 2 || busy > 4)) fail($sformatf("+busy=%0d is outside 2 to 4", busy));
+    if (busy != 0 && one_line) fail("+busy and +oneline do not go together");
+    if (busy != 0) begin
+      warmup = 2000;
+      length = 12000;
+    end
     void'($value$plusargs("credits=%d", cfg_credit_pool));
     void'($value$plusargs("warmup=%d", warmup));
     void'($value$plusargs("window=%d", length));
@@ -1413,21 +1555,27 @@ module txg_tb;
     start_engine(2);
     enabled_cycle = cycle;
 
-    // keep every queue backlogged with whole-line buffers
+    // keep every queue backlogged with whole-line buffers, or only the busy ones
     workload_feed = 1;
-    if (source_order == "random") begin
+    if (busy != 0) begin
+      cfg_interleave = busy;
+      pick_busy_queues(busy);
+      note($sformatf("busy queues%s", busy_names()));
+      busy_watch = 1;
+      feed_busy();
+    end else if (source_order == "random") begin
       cfg_interleave = NQ;
       fork
         while (workload_feed) begin
           for (int q = 0; q < NQ; q++)
-            while (waiting_descriptors(q) < 6) push(aligned_packet(q, R));
+            while (waiting_descriptors(q) < 6) push(workload_packet(q, one_line));
           core_cycles(16);
         end
       join_none
     end else begin
       fork
         while (workload_feed) begin
-          while (src_fifo.size() < 64) push(aligned_packet(least_loaded_queue(0, 0), R));
+          while (src_fifo.size() < 64) push(workload_packet(least_loaded_queue(0, 0), one_line));
           core_cycles(4);
         end
       join_none
@@ -1443,6 +1591,8 @@ module txg_tb;
     note($sformatf("window from cycle %0d to %0d", window_start, window_end));
     wait (cycle > window_end);
     workload_feed = 0;
+    busy_feed     = 0;
+    busy_watch    = 0;
     wait_drained(20000);
 
     gbps = real'(window_bytes) / (window_t1 - window_t0);
@@ -1450,10 +1600,30 @@ module txg_tb;
     $display("FIGURE stream_idle_cycles %0d", window_idle);
     $display("FIGURE request_idle_cycles %0d", window_no_request);
     note($sformatf("%0d bytes in %0.1f ns, %0d packets", window_bytes, window_t1 - window_t0, packets_seen));
-    // Under this load the engine sustains one beat a cycle, so an idle cycle
+
+    // A few busy queues cannot fill the stream, so only a complete packet
+    // that waits behind an idle stream fails the run.
+    if (busy != 0) begin
+      $display("FIGURE busy_beats_per_cycle %0.4f", real'(window_beats) / real'(length));
+      $display("FIGURE busy_late_cycles %0d", busy_late);
+      if (busy_late > 0)
+        fail($sformatf("%0d idle cycles with a complete packet waiting over 12 cycles, the longest %0d cycles",
+                       busy_late, busy_longest));
+      note("no idle cycle with a complete packet waiting over 12 cycles");
+    end
+
+    // one-line packets leave at half rate, the port's limit
+    if (one_line) begin
+      $display("FIGURE oneline_beats_per_cycle %0.5f", real'(window_beats) / real'(length));
+      if (real'(window_beats) < 0.5 * real'(length) - 1.0)
+        fail($sformatf("%0d beats in the %0d-cycle window, below half rate", window_beats, length));
+    end
+
+    // Under full load the engine sustains one beat a cycle, so an idle cycle
     // in the window fails the run. The figures above are printed first, for
     // the sign-off goal on stream_idle_cycles.
-    if (window_idle > 0) fail($sformatf("%0d idle cycles in the steady-state window", window_idle));
+    if (busy == 0 && !one_line && window_idle > 0)
+      fail($sformatf("%0d idle cycles in the steady-state window", window_idle));
 
     check_status_idle();
     check_counters("workload");
@@ -2856,6 +3026,7 @@ module txg_tb;
     check_status_idle();
     check_counters("mixed");
     trickle_phase();
+    busy_phase();
   endtask
 
   // trickle
