@@ -26,9 +26,9 @@ name                   value    rule
 queues                 16       4Q; queue q is served by slice q mod 4
 local queue            0 to 3   q div 4
 ring size R            64       floor(256 / Q) slots per queue
-FIFO share D           16       floor(256 / 4Q), the store's words per queue
+FIFO share D           16       floor(256 / 4Q); every queue can hold an
+                                open packet of D descriptors at once
 longest packet         64       R lines and D + 1 = 17 descriptors
-queue limit            32       descriptors held for one queue
 =====================  =======  ===========================================
 
 Ports
@@ -101,19 +101,22 @@ two-entry input stage is full. The stage passes at most one descriptor every
 two cycles, so the port takes at most floor(N / 2) + 1 descriptors in any N
 consecutive cycles.
 
-The queues' FIFOs share the store's 256 words, 4Q of which are kept empty,
-one for each queue. A descriptor waits at the head of the input stage while
-the store has no free word, or while its queue holds 32 descriptors (31 in
-the store and the one being read), a zero-length end-of-packet descriptor
-included. The port then takes it and one more descriptor (of any queue) and
-stops until a word frees or that queue drains. Because the words are shared,
-a queue that holds many descriptors does not stop the port while the store
-has room. A descriptor that will be dropped (for an unknown queue, for a
-queue that is discarding a dropped packet, or one that follows D + 1 stored
-descriptors of an open packet) is taken even when its queue is full, so that
-an over-long packet cannot block the port. Every other descriptor waits
-while its queue or the store is full, the one that makes its packet too long
-in lines included. While the words of a dropped packet are marked void, which
+The queues' FIFOs share the store's 256 words as linked lists. Each queue
+keeps one word empty for its next descriptor (4Q words in all), and the
+request generator holds the head descriptor of each queue. No queue has a
+limit of its own: a descriptor waits at the head of the input stage only
+while the store has no free word, and a word frees each time the head
+descriptor of a queue is read. While no word is free and no queue holds a
+complete packet (by the counts of the cycle before), no word may free again.
+An end-of-packet descriptor is then taken into its queue's empty word, and
+that queue takes nothing more until its head reaches that word. So every queue can hold an open packet of
+D descriptors at the same time and still take its end of packet. A
+descriptor that will be dropped (for an unknown queue, for a queue that is
+discarding a dropped packet, or one without end of packet that follows D
+stored descriptors of an open packet) is taken even when the store is full,
+so that an over-long packet cannot block the port. Every other descriptor
+waits while the store is full, the one that makes its packet too long in
+lines included. While the words of a dropped packet are marked void, which
 takes a read of each word its queue holds and a write of each dropped one,
 the port takes nothing.
 
@@ -128,7 +131,9 @@ that is still open (its end-of-packet descriptor has not arrived):
   the descriptors already stored are discarded, later descriptors of the queue
   are taken and discarded up to and including the next end of packet, and
   ``DROP_LONG`` counts one. None of its lines is read. The descriptors
-  discarded this way are not counted again, zero-length ones included.
+  discarded this way are not counted again, zero-length ones included. A
+  descriptor without end of packet that follows D descriptors of the open
+  packet already makes it too long.
 - A packet with no bytes (only zero-length descriptors, the last with end of
   packet) is dropped whole and ``DROP_EMPTY`` counts one.
 - A zero-length descriptor with end of packet that follows buffers with bytes
@@ -208,10 +213,14 @@ of the packet.
   whose lines have all arrived (complete offers, round-robin), and no slice
   starts an incomplete packet, because a started packet holds the slice's
   stream until its last beat.
-- When the load begins, and whenever the stream runs dry under load, the
-  arbiter grants nothing until 352 slots are in use, every read line has
-  arrived, no line has arrived for 15 cycles, or 511 cycles have passed.
-  From then on the packet on turn has its lines in.
+- When the load begins, the arbiter grants nothing until 352 slots are in
+  use, every read line has arrived, the reads have missed 15 cycles since
+  the load began, or 511 cycles have passed. This one wait puts the stream
+  as far behind the reads as the link's answers may be spread, so that under
+  the conditions of the Throughput paragraph the packet on turn has its
+  lines in from then on. It is the only time that the stream stands idle
+  between packets while a complete packet is offered: while the load lasts,
+  the arbiter grants a complete packet as soon as the stream is free.
 - Without load the arbiter starts an incomplete packet when no slice offers
   a complete one, and a slice starts a packet whose lines have not all
   arrived only while no other slice offers a complete packet and no packet
@@ -238,18 +247,22 @@ Throughput. The engine takes one line in and sends one beat out per cycle,
   credits from the link to cover it;
 - ``tx_tready`` high.
 
-The rate holds in whatever order the source presents the waiting
-descriptors of its queues, and the 4,000 cycles after the enable include the
-wait for the reserve of slots. Over the 128 workload draws of
-*Verification* (16 with random round trips of 4 to 200 cycles and 16 with a
-fixed round trip of 200 cycles, at Q = 4 and at Q = 10, from a source that
-feeds the least-loaded queue and from one that presents every queue's
-descriptors in random order), no draw shows an idle cycle in the 20,000
-cycles from 4,000 cycles after the enable (runs/054).
+The rate holds once the wait for the reserve at the start of the load is
+over (Stream), when the source presents the waiting descriptors of all queues
+in random order or feeds the least-loaded queue. A source that always
+presents one queue's descriptors first fills the store with that queue's
+packets, and the rate then falls towards what that queue alone carries.
+*Verification*, section Throughput draws, gives the draws that check the
+rate and lists those that miss it.
 
 One queue alone is limited to R lines per round trip (64 lines in 200 cycles
-is 32% of line rate). Buffers of one line run at half rate, because each
-descriptor costs one write and one read of the single-port descriptor store.
+is 32% of line rate), and a few busy queues to their rings' lines per round
+trip. While the load lasts the stream does not stand idle between packets
+while a complete packet is offered, except that a slice can lose one cycle
+between two packets of one queue when the second completes shortly before
+the first ends (Stream). Buffers of one line run at half rate at most,
+because each descriptor costs one write and one read of the single-port
+descriptor store.
 
 Registers
 ---------
