@@ -83,10 +83,17 @@ model:
 test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
-# Workload draws at Q = 4 and Q = 10, with random round trips of 4 to 200
-# cycles and a fixed in-order round trip of 200 cycles, from the least-loaded
-# source and from a source that presents every queue's descriptors in random
-# order, each failing on an idle cycle in its window
+# Draws of the workload run at Q = 4 and Q = 10, eight at a time
+# Each size gets 64 draws of each link (random round trips of 4 to 200
+# cycles, and a fixed in-order round trip of 200 cycles) from the source that
+# presents every queue's descriptors in random order, and 16 from the
+# least-loaded source, each failing on an idle cycle in its window. Then 2 to
+# 4 busy queues over both links, failing when the stream idles while a
+# complete packet has waited over 12 cycles, and one-line packets over a
+# round trip of 100 cycles, failing below half rate. 376 draws in all, about
+# 4 minutes with the builds on 8 cores. The draws in tb/throughput_misses.csv
+# miss their rule on this RTL; each must still miss, and any other failing
+# draw fails the target.
 throughput:
 	python3 scripts/throughput.py
 
