@@ -209,13 +209,20 @@ Descriptors
 -----------
 
 The descriptor port is shared by all 16 queues, and so are the 256 words of
-the descriptor store. When a descriptor is to be stored while the store has
-no free word, or while its queue holds 32 descriptors, the block takes it and
-one more descriptor and then holds ``desc_ready`` low for every queue until a
-word frees or that queue drains. It also holds ``desc_ready`` low while the
-words of a dropped packet are marked void (*Interface and registers*, section
-Descriptors). A queue whose packets are slow to read holds up the other
-queues only once it holds 32 descriptors or the store is full.
+the descriptor store, and no queue has a limit of its own. When a descriptor
+is to be stored while the store has no free word, the block takes it and one
+more descriptor and then holds ``desc_ready`` low for every queue until a
+word frees, which happens each time a queue's head descriptor is read. Once
+no word is free and no queue holds a complete packet, an end of packet still
+goes in and closes its queue until that packet has been read; the block
+holds ``desc_ready`` low while a descriptor for a closed queue waits. It
+also holds ``desc_ready`` low while the words of a dropped packet are marked
+void (*Interface and registers*, section Descriptors). A queue whose packets
+are slow to read can take a large share of the store: the rate of
+*Interface and registers*, section Throughput, holds for sources that
+present the queues' descriptors in random order or feed the least-loaded
+queue, while a source that always presents one queue first fills the store
+with that queue's descriptors.
 
 Engine number
 -------------

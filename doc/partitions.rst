@@ -15,9 +15,10 @@ Request partition
 ``desc_*`` comes from the top's two-entry descriptor skid stage and is a
 plain valid/ready handshake. ``desc_ready`` is a flip-flop output. It is low
 for a cycle after each descriptor taken. It stays low while the descriptor
-at the pins is to be stored and the store has no free word or its queue
-holds 32 descriptors (31 in the store and the one being read), and while
-the words of a dropped packet are marked void. A descriptor that is held
+at the pins is to be stored and the store has no free word (unless it is
+an end of packet that closes its queue, because no queue holds a complete
+packet), while the descriptor is for a closed queue, and while the words of
+a dropped packet are marked void. A descriptor that is held
 back waits at the head of the top's stage, so the port takes it and one more
 descriptor and then stops.
 

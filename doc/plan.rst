@@ -22,12 +22,14 @@ A packet moves through the engine as follows.
 
 #. A descriptor enters on the south edge, passes the top's two-entry skid
    stage and is written into its queue's FIFO in ``txg_req``. The queues'
-   FIFOs share the 256 words of the descriptor store. A descriptor waits at
-   the head of the stage while the store has no free word or its queue holds
-   32 descriptors (31 in the store and the one being read). The port takes
-   it and one more descriptor and then stops until a word frees or that
-   queue drains. While the words of a dropped packet are marked void, the
-   port takes nothing.
+   FIFOs share the 256 words of the descriptor store as linked lists, and no
+   queue has a limit of its own. A descriptor waits at the head of the stage
+   only while the store has no free word. While no word is free and no queue
+   holds a complete packet, an end of packet goes into its queue's empty
+   tail word and closes that queue until its head reaches it, so that every
+   queue can hold an open packet of D descriptors and still take its end of
+   packet. While the words of a dropped packet are marked void, the port
+   takes nothing.
 #. Once a queue holds a whole packet (its end-of-packet descriptor is stored),
    the line-request generator splits the packet's buffers into 64-byte line
    reads. For each line it writes the address into the address table, sends
@@ -49,10 +51,12 @@ A packet moves through the engine as follows.
    It prefers complete packets, round-robin, and switches on ``tlast`` without
    an idle cycle. The engine is under load while more than R slots are in
    use (allocated and not yet read by a framer). Under load the arbiter
-   grants only complete packets and no slice starts an incomplete one. When
-   the load begins, and whenever the stream runs dry under load, the arbiter
+   grants only complete packets, each as soon as the stream is free, and no
+   slice starts an incomplete one. Once, when the load begins, the arbiter
    grants nothing until 352 slots are in use, every line read has arrived,
-   no line has arrived for 15 cycles, or 511 cycles have passed. Without
+   the reads have missed 15 cycles since the load began, or 511 cycles have
+   passed, so that the stream runs far enough behind the reads to cover the
+   spread of the link's answers. Without
    load it lets a slice start an incomplete packet only while no other slice
    offers a complete one and no packet of another slice is being sent.
 
@@ -82,10 +86,8 @@ follows from it. The build value is 4.
      - floor(256 / Q) slots per local queue
    * - FIFO share D
      - 16
-     - floor(256 / 4Q), the store's words per queue
-   * - queue limit
-     - 32
-     - descriptors held for one queue
+     - floor(256 / 4Q); every queue can hold an open packet of D
+       descriptors at once
    * - longest packet
      - 64 lines, 17 descriptors
      - R lines and D + 1 descriptors
@@ -295,14 +297,16 @@ was set before the top's floorplan and no trunk met its 250 ps.
      - 10 ps
      - 294 to 316 ps and 256 to 259 ps
    * - request partition
-     - 380 ps
-     - 205 ps
+     - 370 ps
+     - 215 ps
      - 10 ps
-     - 365 ps and 197 ps
+     - 347 ps and 209 ps
 
 The measured figures are those of the base in functional mode at SS. The
 trunk and the tree of a partition may trade against each other only within
-its total of 585 ps. The balancing described below does not bring every
+its total of 585 ps. The request partition's share moved 10 ps from the
+trunk (380 ps) to the tree (205 ps) when the store's closing logic and wider
+counts grew its tree to 209 ps while its trunk used 347 ps (runs/055). The balancing described below does not bring every
 register to one arrival. It leaves the partitions' registers within the skew
 split below, so the request partition's registers end about 10 ps before the
 latest slice's. The ECO rounds keep every clock tree cell, and the revision is
@@ -767,10 +771,11 @@ before the netlist is frozen:
   violations can be fixed within the ECO limits. Every level is built against
   1,000 ps for this reason.
 
-The first condition holds on every draw. The testbench's workload run shows
-no idle cycle in its window (61.42 GB/s at 960 MHz, 64 GB/s at 1.0 GHz), and
-neither does any of the 128 throughput draws of *Verification*, section
-Throughput draws (61.44 GB/s at 960 MHz, 64 GB/s at 1.0 GHz, runs/054).
+The first condition holds on the testbench's workload run, which shows no
+idle cycle in its window, and on 319 of the 320 workload draws of
+*Verification*, section Throughput draws. One draw at Q = 10 idles for 3
+single cycles (61.41 GB/s at 960 MHz, 63.99 GB/s at 1.0 GHz); it is listed
+there as a miss (runs/055).
 
 Keep the base's SLVT share at 25% or less. An ECO round may then swap up to 3%
 of a level's cells to SLVT and still meet the 28% limit.
