@@ -2312,6 +2312,18 @@ module txg_tb;
     if (expected_count[CNT_PACKETS] != NQ) fail($sformatf("model sent %0d packets", expected_count[CNT_PACKETS]));
     check_status_idle();
     check_counters("open packets");
+
+    // a queue closed by its end of packet takes descriptors again
+    note("every queue: one more packet after the open packets");
+    for (int q = 0; q < NQ; q++) begin
+      p = new_packet(q);
+      add_random_buffer(p, 2, 0, 128, 1'b1);
+      push(p);
+    end
+    wait_drained(20000);
+    if (expected_count[CNT_PACKETS] != NQ) fail($sformatf("model sent %0d packets", expected_count[CNT_PACKETS]));
+    check_status_idle();
+    check_counters("after the open packets");
   endtask
 
   // core reset
