@@ -166,8 +166,8 @@ The findings named below are those of *Design review*.
      - ``apb_pslverr`` with zero read data and no change. ``DROP_QUEUE``, ``DROP_ENGINE`` and ``DROP_STRAY`` exact, and later packets whole. Stray data never makes a slot look written. ``DROP_ENGINE`` stops at 0xFFFF. With the engine disabled, the port takes exactly the store's free words, the generator's head and the two entries of the input stage (243 descriptors at Q = 4, 219 at Q = 10), after which ``desc_ready`` stays low and queue 7's descriptor waits. ``STATUS.IDLE`` stays set.
      - DR-2
    * - limits
-     - A pool of 2,047 credits. Packets of R + 1 lines (three buffers, one buffer at offset 63, a length of 0xFFFF), of D + 2 and D + 4 descriptors, too long at the second buffer, zero-length descriptors inside a packet, and empty packets. The longest legal packets: R lines in D + 1 descriptors, R lines in D buffers and a zero-length end, R lines at offset 63. A 2,048-byte buffer ended by a zero-length descriptor. Then, on every queue, a packet too long in lines at its second buffer with two more descriptors to discard, first with the engine disabled behind a stored packet and descriptors of four queues interleaved, then on an idle queue, followed by D + 2 descriptors and by a packet ended with a zero-length descriptor. Then D + 1 one-line descriptors without end of packet on queue 5, the rest of that packet and a packet of D + 1 descriptors. Last, every queue is given an open packet of D one-line descriptors, one descriptor of each queue in turn, and then its end of packet, back to back.
-     - ``STATUS`` shows 2,047 credits. ``DROP_LONG`` and ``DROP_EMPTY`` exact, no line of a dropped packet is read, and later packets of the queue are whole. The 2,048-byte packet ends with ``tx_tlast`` on beat 32 and its queue goes on. Every queue drops what is stored behind a complete packet and what is stored on its own, and a queue that discards leaves the other queues' descriptors alone. ``DROP_LONG`` counts queue 5's packet before its end of packet arrives, and the packet of D + 1 descriptors is sent. All 4Q(D + 1) descriptors of the open packets are taken and their 4Q packets sent; at Q = 4 and 8 this fills every word of the store before any packet is complete.
+     - A pool of 2,047 credits. Packets of R + 1 lines (three buffers, one buffer at offset 63, a length of 0xFFFF), of D + 2 and D + 4 descriptors, too long at the second buffer, zero-length descriptors inside a packet, and empty packets. The longest legal packets: R lines in D + 1 descriptors, R lines in D buffers and a zero-length end, R lines at offset 63. A 2,048-byte buffer ended by a zero-length descriptor. Then, on every queue, a packet too long in lines at its second buffer with two more descriptors to discard, first with the engine disabled behind a stored packet and descriptors of four queues interleaved, then on an idle queue, followed by D + 2 descriptors and by a packet ended with a zero-length descriptor. Then D + 1 one-line descriptors without end of packet on queue 5, the rest of that packet and a packet of D + 1 descriptors. Last, every queue is given an open packet of D one-line descriptors, one descriptor of each queue in turn, and then its end of packet, back to back, and then one more packet of two lines.
+     - ``STATUS`` shows 2,047 credits. ``DROP_LONG`` and ``DROP_EMPTY`` exact, no line of a dropped packet is read, and later packets of the queue are whole. The 2,048-byte packet ends with ``tx_tlast`` on beat 32 and its queue goes on. Every queue drops what is stored behind a complete packet and what is stored on its own, and a queue that discards leaves the other queues' descriptors alone. ``DROP_LONG`` counts queue 5's packet before its end of packet arrives, and the packet of D + 1 descriptors is sent. All 4Q(D + 1) descriptors of the open packets are taken and their 4Q packets sent; at Q = 4 and 8 this fills every word of the store before any packet is complete, and a queue that it closes takes its next packet.
      - DR-2, DR-17
    * - core_reset
      - Traffic with retries and backpressure. A core reset right after descriptor A of a three-descriptor packet is taken, with APB accesses during the reset and one in the first ``apb_clk`` cycle after it. A second reset of minimum length during a retry storm, after which the link returns no credit for 400 cycles while the engine is already enabled.
@@ -322,7 +322,11 @@ clone of f690b73 with the present bench caught 25 of 30 (runs/054). The
 light-load phase of the mixed run catches the valid bit that is never
 cleared, and the trials on the framed queue's next packet catch
 ``past_complete`` stuck at 1. The slice's rows below give the survivors of
-that run.
+that run; the slice's sign-off runs of runs/055 left the same five. The
+request partition's RTL changed in runs/055, so its draw changed: its runs
+caught 26 of 30 and 20 of 20 once the limits run asked a closed queue for a
+packet again (23debd2), and 25 of 30 before that, with the reopen path of the
+closing rule alive.
 Most mutants that survive change only what the specification leaves free, or
 are equivalent to the design; the rows below say which, and which are caught
 only outside the sign-off benches. ``make prove-mutants`` runs the formal proofs named
@@ -360,7 +364,7 @@ mutants within its budget.
      - Survives. A line of one slot of local queues 0 and 1 that waits in entry 1 is never marked written, so its packet never completes. The banks run parks lines of local queues 0 and 1 since runs/054, but the mutated slot's line does not wait in entry 1 there.
    * - txg_req
      - ``txg_req_gen.sv:180``, bit 9 of ``open & eligible`` stuck at 1
-     - Caught by workload, with 35 idle cycles in the window. The queue pointer never moves, so new packets always start on the lowest eligible queue.
+     - Survives (runs/055). The queue pointer never moves, so new packets always start on the lowest eligible queue. Before the line stock the workload caught it with 35 idle cycles; the order of the queues is free by section Stream, and with the reserve wait the workload no longer idles on it. It was not analysed further.
    * - txg_req
      - bit 4 of a write address of the retry queue inverted
      - Survives. The core reset clears the start of retry group 12 in place of group 28, so after a reset group 28 resumes where it stopped. Only the order of the waiting retries of that group changes, which section Link channels bounds only by "No retry waits for more than 1,024 reissues of other tags", and that bound still holds.
@@ -370,6 +374,9 @@ mutants within its budget.
    * - txg_req
      - ``txg_req_retry.sv``, bit 4 of a constant address into the start memory of the retry queue inverted (runs/054)
      - Survives in the request partition's draw on the present bench. It was not analysed further.
+   * - txg_req
+     - ``txg_req_desc_store.sv:477``, ``!a2_close`` stuck at 1 in the free-word map (runs/055)
+     - Survives. A store that closes its queue also marks ``free_word`` as taken. No word is free then, so ``free_word`` names word 0, which is already taken, unless the head frees word 0 in the same cycle, when the mutant keeps it taken while the count says it is free. By reading the RTL the store then skips word 0 until it is the only free word, when the search for a free word finds none and names word 0 again, so no word is lost and the lists stay whole. This was not proved.
    * - txg_top
      - ``txg_slice_sched.sv:237`` in slice 0, the reset value of ``next_complete`` stuck at 1
      - Survives (runs/054). The reset also clears ``next_valid``, and ``next_complete`` is written whenever a packet to follow is chosen, so the reset value should never be read. This was not proved.
