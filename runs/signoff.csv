@@ -6,18 +6,18 @@ txg_req,bench_latency_short_cycles,11
 txg_req,bench_request_idle_cycles,0
 txg_req,bench_stream_gbps,61.42
 txg_req,bench_stream_idle_cycles,0
-txg_req,cell_area_um2,3227.68
-txg_req,core_area_um2,13430.9
+txg_req,cell_area_um2,3300.71
+txg_req,core_area_um2,13687.3
 txg_req,die_area_um2,13946.1
 txg_req,excepted_endpoints,0
 txg_req,exceptions,2
-txg_req,hold_slack_ns,0.007086
+txg_req,hold_slack_ns,0.005107
 txg_req,period_ns,1.04167
-txg_req,power_mw,36.1952
-txg_req,setup_slack_ns,0.111146
-txg_req,synth_cells,17215
-txg_req,timed_endpoints,20112
-txg_req,wire_length_um,144800
+txg_req,power_mw,36.1979
+txg_req,setup_slack_ns,0.073386
+txg_req,synth_cells,17764
+txg_req,timed_endpoints,20414
+txg_req,wire_length_um,153853
 txg_req_eco,bench_latency_24_lines_cycles,11
 txg_req_eco,bench_latency_24_lines_offset_cycles,12
 txg_req_eco,bench_latency_one_line_cycles,11
@@ -25,18 +25,18 @@ txg_req_eco,bench_latency_short_cycles,11
 txg_req_eco,bench_request_idle_cycles,0
 txg_req_eco,bench_stream_gbps,64
 txg_req_eco,bench_stream_idle_cycles,0
-txg_req_eco,cell_area_um2,3227.68
-txg_req_eco,core_area_um2,13430.9
+txg_req_eco,cell_area_um2,3300.71
+txg_req_eco,core_area_um2,13687.3
 txg_req_eco,die_area_um2,13946.1
 txg_req_eco,excepted_endpoints,0
 txg_req_eco,exceptions,2
-txg_req_eco,hold_slack_ns,0.007086
+txg_req_eco,hold_slack_ns,0.005107
 txg_req_eco,period_ns,1
-txg_req_eco,power_mw,36.9693
-txg_req_eco,setup_slack_ns,0.085892
-txg_req_eco,synth_cells,17215
-txg_req_eco,timed_endpoints,20112
-txg_req_eco,wire_length_um,144800
+txg_req_eco,power_mw,36.9721
+txg_req_eco,setup_slack_ns,0.043833
+txg_req_eco,synth_cells,17764
+txg_req_eco,timed_endpoints,20414
+txg_req_eco,wire_length_um,153853
 txg_slice,bench_latency_24_lines_cycles,11
 txg_slice,bench_latency_24_lines_offset_cycles,12
 txg_slice,bench_latency_one_line_cycles,11
@@ -82,19 +82,19 @@ txg_top,bench_latency_short_cycles,11
 txg_top,bench_request_idle_cycles,0
 txg_top,bench_stream_gbps,61.42
 txg_top,bench_stream_idle_cycles,0
-txg_top,cell_area_um2,4928.84
+txg_top,cell_area_um2,4757.47
 txg_top,core_area_um2,272056
 txg_top,die_area_um2,274452
 txg_top,excepted_endpoints,240
 txg_top,exceptions,10
-txg_top,hold_slack_ns,0.006343
+txg_top,hold_slack_ns,0.008202
 txg_top,max_delays_ns,1
 txg_top,period_ns,1.04167
-txg_top,power_mw,350.314
-txg_top,setup_slack_ns,0.052486
-txg_top,synth_cells,17630
+txg_top,power_mw,349.906
+txg_top,setup_slack_ns,0.041025
+txg_top,synth_cells,17649
 txg_top,timed_endpoints,34876
-txg_top,wire_length_um,802321
+txg_top,wire_length_um,809862
 txg_top_eco,bench_latency_24_lines_cycles,11
 txg_top_eco,bench_latency_24_lines_offset_cycles,12
 txg_top_eco,bench_latency_one_line_cycles,11
