@@ -214,11 +214,12 @@ of the packet.
   starts an incomplete packet, because a started packet holds the slice's
   stream until its last beat.
 - When the load begins, the arbiter grants nothing until 352 slots are in
-  use, every read line has arrived, the reads have missed 15 cycles since
-  the load began, or 511 cycles have passed. This one wait puts the stream
-  as far behind the reads as the link's answers may be spread, so that under
-  the conditions of the Throughput paragraph the packet on turn has its
-  lines in from then on. It is the only time that the stream stands idle
+  use, the reads have stopped for 15 cycles in a row, or 511 cycles have
+  passed. Every new read starts the count of 15 again, so while the reads go
+  on at up to a line per cycle only the 352 slots end the wait. This one
+  wait puts the stream as far behind the reads as the link's answers may be
+  spread, so that under the conditions of the Throughput paragraph the
+  packet on turn has its lines in from then on. It is the only time that the stream stands idle
   between packets while a complete packet is offered: while the load lasts,
   the arbiter grants a complete packet as soon as the stream is free.
 - Without load the arbiter starts an incomplete packet when no slice offers

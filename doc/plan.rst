@@ -53,9 +53,8 @@ A packet moves through the engine as follows.
    use (allocated and not yet read by a framer). Under load the arbiter
    grants only complete packets, each as soon as the stream is free, and no
    slice starts an incomplete one. Once, when the load begins, the arbiter
-   grants nothing until 352 slots are in use, every line read has arrived,
-   the reads have missed 15 cycles since the load began, or 511 cycles have
-   passed, so that the stream runs far enough behind the reads to cover the
+   grants nothing until 352 slots are in use, the reads have stopped for 15
+   cycles in a row, or 511 cycles have passed, so that the stream runs far enough behind the reads to cover the
    spread of the link's answers. Without
    load it lets a slice start an incomplete packet only while no other slice
    offers a complete one and no packet of another slice is being sent.

@@ -241,31 +241,29 @@ the lowest rate of each kind and size, and each run's log and
 except the C++ of its test sequence, which is compiled without
 optimization because the compiler takes minutes over it.
 
-On the RTL of 7a22cb8 (runs/055), 365 of the 376 draws meet their rule and
-11 miss it. They are listed with their causes in
-``tb/throughput_misses.csv``: the script fails when any other draw fails and
-when a listed draw meets its rule, so that the list stays true.
+On the RTL of runs/056, 368 of the 376 draws meet their rule and 8 miss
+it. They are listed with their causes in ``tb/throughput_misses.csv``: the
+script fails when any other draw fails and when a listed draw meets its
+rule, so that the list stays true.
 
-- random, Q = 10, random link, seed 44: 3 single idle cycles (61.41 GB/s at
-  960 MHz). No slice held a complete packet and 229 slots were in use: the
-  reads had fallen behind the reserve that the start-up wait built, and the
-  arbiter no longer waits again when the stream runs dry.
 - busy, Q = 4, random link, 2 queues (seeds 1, 2) and 3 queues (seeds 1 to
   4): 1 to 3 idle cycles, each a single cycle between two packets of one
   queue with the second complete for 13 cycles. The slice's look past the
   framed packet is registered, so a packet that completes shortly before the
-  framed one ends follows it a cycle late. Before the arbiter's mend the
-  same draws waited 139 to 219 cycles.
-- oneline, Q = 4 (seeds 2, 3) and Q = 10 (seeds 1, 2): 9,998 beats in
-  20,000 cycles. A load slot of the descriptor store is lost while no queue
-  needs a load, which leaves a gap of 4 cycles in the reads that the port's
-  half rate never makes up. The RTL before the mend gives the same counts at
-  Q = 4.
+  framed one ends follows it a cycle late.
+- oneline, Q = 4 (seeds 2, 3): 9,998 beats in 20,000 cycles. A load slot of
+  the descriptor store is lost while no queue needs a load, which leaves a
+  gap of 4 cycles in the reads that the port's half rate never makes up.
 
-The other kinds meet their rules on every draw: the 128 random draws at
-Q = 4 and the 64 least-loaded draws run without an idle cycle, and the other
-busy draws (fixed link, 4 queues, and every draw at Q = 10) never idle with a
-complete packet waiting. Their rates are in runs/055.
+The other kinds meet their rules on every draw: the 256 random draws and
+the 64 least-loaded draws run without an idle cycle in their windows, the
+other busy draws (fixed link, 4 queues, and every draw at Q = 10) never idle
+with a complete packet waiting, and the one-line draws at Q = 10 carry
+9,999 and 10,000 beats. Among the random draws at Q = 10, seed 44 idles
+for 3 cycles when the start-up wait may end on 15 cycles without a new read
+counted over the whole load instead of in a row (*Interface and
+registers*, section Stream), so the set fails on that rule. The rates are in
+runs/056.
 
 ``+trace_idle`` prints the open packet and the complete packets of each
 slice at every idle cycle of the window, so that you can trace a draw that

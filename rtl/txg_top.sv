@@ -398,8 +398,6 @@ module txg_top
     .rst_n       (east_rst_n),
     .alloc_valid (alloc_valid),
     .alloc_mark  (alloc_mark),
-    .line_valid  (h2d_slice_valid),
-    .line_stray  (cfg_stray),
     .free_valid  (free_valid),
     .engaged     (stock_engaged),
     .stocked     (stock_stocked)

@@ -8,8 +8,6 @@ module txg_top_stock
   // slot events
   input  logic [SLICES-1:0] alloc_valid,
   input  logic              alloc_mark,
-  input  logic [SLICES-1:0] line_valid,
-  input  logic [SLICES-1:0] line_stray,
   input  logic [SLICES-1:0] free_valid,
 
   // state for the arbiter
@@ -25,62 +23,54 @@ module txg_top_stock
   localparam int RESERVE_SLOTS = 352;
 
   logic                  alloc_seen;
-  logic [2:0]            line_seen;
-  logic [2:0]            stray_seen;
   logic [2:0]            free_seen;
   logic [COUNT_BITS-1:0] allocated;
-  logic [COUNT_BITS-1:0] held;
   logic [3:0]            gap_cycles;
 
   // register the events
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       alloc_seen <= 1'b0;
-      line_seen  <= '0;
-      stray_seen <= '0;
       free_seen  <= '0;
     end else begin
       alloc_seen <= (alloc_valid != '0) && !alloc_mark;
-      line_seen  <= 3'($countones(line_valid));
-      stray_seen <= 3'($countones(line_stray));
       free_seen  <= 3'($countones(free_valid));
     end
   end
 
-  // count slots allocated and lines held, both until the line is read
+  // count slots allocated until their line is read
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       allocated <= '0;
-      held      <= '0;
     end else begin
       allocated <= allocated + COUNT_BITS'(alloc_seen) - COUNT_BITS'(free_seen);
-      held      <= held + COUNT_BITS'(line_seen) - COUNT_BITS'(stray_seen) - COUNT_BITS'(free_seen);
     end
   end
 
-  // count the cycles without a new read since the load began, up to 15
+  // count the cycles in a row without a new read while the load lasts, up
+  // to 15; every new read starts the count again
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       gap_cycles <= '0;
-    end else if (!engaged) begin
+    end else if (!engaged || alloc_seen) begin
       gap_cycles <= '0;
-    end else if (!alloc_seen && gap_cycles != '1) begin
+    end else if (gap_cycles != '1) begin
       gap_cycles <= gap_cycles + 4'd1;
     end
   end
 
   // More than a ring's worth of slots in use means other work than one
-  // packet. The reserve is met, or it is not needed: every line read has
-  // arrived, or the reads have missed 15 cycles since the load began, so
-  // that they come at less than a line per cycle and the stream keeps up
-  // without a reserve.
+  // packet. The reserve is met, or it cannot build: the reads have stopped
+  // for 15 cycles in a row, so that they come slower than the stream sends.
+  // While the reads go on at up to a line per cycle, only the reserve ends
+  // the wait, whatever lines have arrived.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       engaged <= 1'b0;
       stocked <= 1'b0;
     end else begin
       engaged <= allocated > COUNT_BITS'(RING);
-      stocked <= allocated >= COUNT_BITS'(RESERVE_SLOTS) || held == allocated || gap_cycles == '1;
+      stocked <= allocated >= COUNT_BITS'(RESERVE_SLOTS) || gap_cycles == '1;
     end
   end
 
