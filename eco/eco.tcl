@@ -62,6 +62,7 @@ proc clock_tree_cells {block} {
 
 # read the routed level with the base's parasitics at the ECO's period
 read_db $::env(FINAL_DB)
+hold_unbuffered_nets 1
 define_corner_scenes {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

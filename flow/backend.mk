@@ -25,11 +25,11 @@ route_dir = build/$1/route
 final_dir = build/$1/final
 route_inputs = $(cts_dir)/cts.odb $(SDC_$1) flow/route.tcl $(call layout_scripts,$1) $(call block_views,$1)
 route_run = mkdir -p $(route_dir) $(final_dir) && LEVEL=$1 CTS_DB=$(cts_dir)/cts.odb SDC=constraints/$1.func.sdc \
-	STAGE_DIR=$(route_dir) FINAL_DIR=$(final_dir) \
+	STAGE_DIR=$(route_dir) FINAL_DIR=$(final_dir) CASE_HOLDS='$(HOLDS_$1)' \
 	$(call timed,$(route_dir)) $(PNR) -threads $(PNR_THREADS) -exit flow/route.tcl 2>&1 | tee $(route_dir)/route.log
 
 build/%/route/inputs.sha256: build/%/cts/inputs.sha256 FORCE
-	@$(call when_changed,$@,$(call route_inputs,$*),$(call layout_settings,$*),$(call route_run,$*))
+	@$(call when_changed,$@,$(call route_inputs,$*),$(call layout_settings,$*) holds=$(HOLDS_$*),$(call route_run,$*))
 
 # GDS of the routed level, with the partitions' own GDS at the top
 # The partitions' GDS bring their SRAMs along, which have abstracts only.

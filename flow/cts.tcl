@@ -9,6 +9,7 @@ set block_masters [dict keys $block_views]
 
 # restart from the placement
 read_db $::env(PLACED_DB)
+hold_unbuffered_nets 1
 define_corner_scenes {SS FF}
 read_sdc $::env(SDC)
 load_parasitic_model
@@ -205,7 +206,9 @@ report_stage_timing $out_dir
 file rename -force $out_dir/timing.txt $out_dir/timing_tree.txt
 
 # buffer the ports
+hold_unbuffered_nets 0
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+hold_unbuffered_nets 1
 
 # repair setup, then hold with the delay cells freed
 # The margin covers the few ps that hold inside a block loses in flat timing

@@ -8,6 +8,7 @@ file mkdir $out_dir
 # restart from the floorplan
 read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC)
+hold_unbuffered_nets 1
 load_parasitic_model
 bar_cells
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]

@@ -95,6 +95,7 @@ proc draw_congestion {report_file picture_file} {
 
 # restart from the clock tree
 read_db $::env(CTS_DB)
+hold_unbuffered_nets 1
 define_corner_scenes {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -149,13 +150,19 @@ if {![info exists post_route_hold_margin_ps]} {
   set post_route_hold_margin_ps 0.0
 }
 # The slews of the extracted layout came out up to 40 ps over those of the
-# global routes, so repair keeps a margin. The hold on scan_en is lifted here
-# as at placement, since the enable's tree is routed by now and its slew is
-# judged in every mode.
+# global routes, so repair keeps a margin. Every held test input (scan_en,
+# and test_mode at the top) is freed for this repair, since case analysis
+# leaves the nets of a held input and of the logic behind it without slews,
+# while sign-off judges the slew of every pin in every mode.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+set holds [lmap hold $::env(CASE_HOLDS) {split $hold =}]
+foreach hold $holds {
+  unset_case_analysis [get_ports [lindex $hold 0]]
+}
 repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+foreach hold $holds {
+  set_case_analysis [lindex $hold 1] [get_ports [lindex $hold 0]]
+}
 repair_timing -setup -setup_margin 5
 if {$global_route_hold} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -121,3 +121,23 @@ proc report_stage_timing {folder} {
   report_wns
   report_tns
 }
+
+# keep repair off the nets at a level's unbuffered pins, or free them again
+# Such a net crosses a partition on M7, where no buffer can stand: a buffer
+# that repair puts on its straight path is legalized into the nearest
+# channel, and the net then runs round the partition.
+proc hold_unbuffered_nets {hold} {
+  if {![info exists ::unbuffered_pins]} {
+    return
+  }
+  foreach pattern $::unbuffered_pins {
+    foreach pin [get_pins $pattern] {
+      set net [get_nets -of_objects $pin]
+      if {$hold} {
+        set_dont_touch $net
+      } else {
+        unset_dont_touch $net
+      }
+    }
+  }
+}

@@ -180,6 +180,12 @@ set trunk_pad_limit 20
 set place_density 0.55
 set write_views 0
 
+# The scan outputs of u_slice0 meet their ports on the die's south edge
+# straight below, across u_slice2, where no buffer can stand. Repair leaves
+# the nets at these pins alone, so that they cross u_slice2 on M7 (about
+# 190 um) instead of running round it through the west channel.
+set unbuffered_pins {u_slice0/scan_out[*]}
+
 # routing
 set route_overflow_limit 0
 # The global routes' estimate put the top's register tree about 45 ps later
