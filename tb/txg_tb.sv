@@ -1054,6 +1054,15 @@ module txg_tb;
   bit      apb_back_to_back = 0;
   realtime apb_last_end     = -1.0;
 
+  // The master samples the slave's outputs at the apb_clk edge and drives
+  // its own half a nanosecond after it, so the engine takes them at the
+  // next edge. A drive at the edge itself, from a task, races the engine's
+  // registers in a zero-delay simulation: the simulator runs it as a
+  // blocking write, which a plain register may take at that edge while a
+  // register behind a clock gate, whose enable settled in the low phase,
+  // takes it an edge later.
+  localparam realtime APB_DRIVE_NS = 0.5;
+
   // apb_pready must be low by the end of the minimum reset of 4 apb_clk cycles
   always @(posedge apb_clk) begin
     if (apb_rst_n !== 1'b1) begin
@@ -1079,16 +1088,20 @@ module txg_tb;
     cycles = 0;
 
     // start in the cycle right after the last access when asked, else leave an idle cycle
-    if (!(apb_back_to_back && $realtime == apb_last_end)) @(posedge apb_clk);
+    if (!(apb_back_to_back && $realtime == apb_last_end)) begin
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+    end
     if (apb_rst_n !== 1'b1) return;
-    apb_psel    <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= write;
-    apb_paddr   <= address;
-    apb_pwdata  <= wdata;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
     @(posedge apb_clk);
     n = 1;
-    if (apb_rst_n === 1'b1) apb_penable <= 1'b1;
+    #(APB_DRIVE_NS);
+    if (apb_rst_n === 1'b1) apb_penable = 1'b1;
     forever begin
       if (apb_rst_n !== 1'b1) break;
       @(posedge apb_clk);
@@ -1105,12 +1118,13 @@ module txg_tb;
       if (n >= 10) fail($sformatf("APB access to %h did not end within 10 cycles", address));
     end
     cycles = n;
+    #(APB_DRIVE_NS);
     apb_last_end = $realtime;
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= rnd(RS_NOISE) % 2 == 1;
-    apb_paddr   <= 12'(rnd(RS_NOISE));
-    apb_pwdata  <= rnd(RS_NOISE);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = rnd(RS_NOISE) % 2 == 1;
+    apb_paddr   = 12'(rnd(RS_NOISE));
+    apb_pwdata  = rnd(RS_NOISE);
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
@@ -2526,7 +2540,7 @@ module txg_tb;
     fork
       begin
         apb_transfer(1'b0, A_ID, '0, rdata, error, completed, n);
-        second_start = apb_last_end + 10.0;
+        second_start = apb_last_end - APB_DRIVE_NS + 10.0;
         apb_transfer(1'b1, A_CTRL, 32'h1, rdata, error, completed, n);
       end
       begin
