@@ -81,7 +81,11 @@ descriptor source      Presents the descriptors of up to four packets of
                        reserved bits and on ``desc_data`` while idle.
 stream sink            Drives ``tx_tready`` always high, at random, or with
                        long stalls, and checks every beat taken.
-APB master             Runs in ``apb_clk`` and checks each access.
+APB master             Runs in ``apb_clk`` and checks each access. It
+                       samples the engine's outputs at the edge and drives
+                       its own 0.5 ns after it, so that a zero-delay
+                       netlist takes them at the next edge whatever the
+                       simulator's order of events.
 engine model           Applies the drop rules to every descriptor taken and
                        keeps, per queue, the packets expected on ``tx_*``,
                        the lines expected on D2H and the expected counters.
@@ -241,29 +245,33 @@ the lowest rate of each kind and size, and each run's log and
 except the C++ of its test sequence, which is compiled without
 optimization because the compiler takes minutes over it.
 
-On the RTL of runs/056, 368 of the 376 draws meet their rule and 8 miss
-it. They are listed with their causes in ``tb/throughput_misses.csv``: the
-script fails when any other draw fails and when a listed draw meets its
-rule, so that the list stays true.
+On the RTL and bench of runs/056, 371 of the 376 draws meet their rule
+and 5 miss it. They are listed with their causes in
+``tb/throughput_misses.csv``: the script fails when any other draw fails and
+when a listed draw meets its rule, so that the list stays true.
 
-- busy, Q = 4, random link, 2 queues (seeds 1, 2) and 3 queues (seeds 1 to
-  4): 1 to 3 idle cycles, each a single cycle between two packets of one
-  queue with the second complete for 13 cycles. The slice's look past the
-  framed packet is registered, so a packet that completes shortly before the
-  framed one ends follows it a cycle late.
-- oneline, Q = 4 (seeds 2, 3): 9,998 beats in 20,000 cycles. A load slot of
-  the descriptor store is lost while no queue needs a load, which leaves a
-  gap of 4 cycles in the reads that the port's half rate never makes up.
+- busy, Q = 4, random link, 2 queues (seeds 1, 2, 4) and 3 queues (seed 2):
+  1 idle cycle each, after a complete packet waited 13 cycles. The slice's
+  look past the framed packet is registered, so a packet of the same queue
+  that completes shortly before the framed one ends follows it a cycle
+  late. Seeds 1 and 2 and the 3-queue seed were traced to this on the
+  bench of runs/055; seed 4 shows the same signature and was not traced.
+- oneline, Q = 4 (seed 3): 9,997 beats in 20,000 cycles. A load slot of the
+  descriptor store is lost while no queue needs a load, which leaves a gap
+  of 4 cycles in the reads that the port's half rate never makes up.
 
 The other kinds meet their rules on every draw: the 256 random draws and
 the 64 least-loaded draws run without an idle cycle in their windows, the
 other busy draws (fixed link, 4 queues, and every draw at Q = 10) never idle
-with a complete packet waiting, and the one-line draws at Q = 10 carry
-9,999 and 10,000 beats. Among the random draws at Q = 10, seed 44 idles
-for 3 cycles when the start-up wait may end on 15 cycles without a new read
-counted over the whole load instead of in a row (*Interface and
-registers*, section Stream), so the set fails on that rule. The rates are in
-runs/056.
+with a complete packet waiting, and the other one-line draws carry 9,999 or
+10,000 beats. Among the random draws at Q = 10, seed 44 idles for 3 cycles
+when the start-up wait may end on 15 cycles without a new read counted over
+the whole load instead of in a row (*Interface and registers*, section
+Stream), so the set fails on that rule. Which busy and one-line draws miss
+moves with the bench's timing: the APB master's drive half a nanosecond
+after the edge (runs/056) moves the register accesses in time and changed
+the set. The
+rates are in runs/056.
 
 ``+trace_idle`` prints the open packet and the complete packets of each
 slice at every idle cycle of the window, so that you can trace a draw that
