@@ -4,13 +4,22 @@
 ECO_PERIOD_PS = 1000
 
 eco_dir = build/$1/eco
-eco_settings = $(call layout_settings,$1) eco_period=$(ECO_PERIOD_PS) holds=$(HOLDS_$1)
+# Setup margin of a round, 10 ps unless the level sets its own
+# The top's round, with the partitions as views, read the input path from
+# tx_tready to u_tx_out.skid_select at +13.0 ps with a margin of 10 ps, and
+# the flat timing across the hierarchy (make measure-flat-eco) read it at
+# -1.0 ps (runs/056). The top's round repairs to 25 ps.
+ECO_SETUP_MARGIN_PS = 10
+ECO_SETUP_MARGIN_PS_txg_top = 25
+eco_margin = $(or $(ECO_SETUP_MARGIN_PS_$1),$(ECO_SETUP_MARGIN_PS))
+eco_settings = $(call layout_settings,$1) eco_period=$(ECO_PERIOD_PS) holds=$(HOLDS_$1) setup_margin=$(call eco_margin,$1)
 
 # One round on the routed database
 eco_inputs = $(final_dir)/$1.odb $(final_dir)/$1.ss.spef $(final_dir)/$1.ff.spef $(SDC_$1) \
 	eco/eco.tcl tools/pnr_hooks.tcl $(call layout_scripts,$1) $(call block_views,$1)
 eco_run = mkdir -p $(eco_dir) && LEVEL=$1 FINAL_DB=$(final_dir)/$1.odb SPEF_SS=$(final_dir)/$1.ss.spef SPEF_FF=$(final_dir)/$1.ff.spef \
 	SDC=constraints/$1.func.sdc ECO_DIR=$(eco_dir) CORE_PERIOD_PS=$(ECO_PERIOD_PS) CASE_HOLDS='$(HOLDS_$1)' \
+	ECO_SETUP_MARGIN_PS=$(call eco_margin,$1) \
 	$(call timed,$(eco_dir)) $(PNR) -threads $(PNR_THREADS) -exit eco/eco.tcl 2>&1 | tee $(eco_dir)/eco.log
 
 build/%/eco/inputs.sha256: build/%/route/inputs.sha256 FORCE

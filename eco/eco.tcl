@@ -125,7 +125,8 @@ report_round_timing $out_dir electrical
 # repair setup by sizing and Vt swap
 # Cloning, pin swaps, rebuilt logic and buffer removal are left out, since a
 # round may only size, swap, buffer and shift cells.
-set setup_margin_ps 10
+# The margin is the level's (ECO_SETUP_MARGIN_PS, from eco/eco.mk).
+set setup_margin_ps $::env(ECO_SETUP_MARGIN_PS)
 repair_setup_by $setup_margin_ps {size vt_swap}
 report_round_timing $out_dir sized
 
