@@ -222,7 +222,12 @@ are slow to read can take a large share of the store: the rate of
 *Interface and registers*, section Throughput, holds for sources that
 present the queues' descriptors in random order or feed the least-loaded
 queue, while a source that always presents one queue first fills the store
-with that queue's descriptors.
+with that queue's descriptors. When the load begins the stream waits once,
+until 352 slots are in use, the reads have stopped for 15 cycles in a row,
+or 511 cycles have passed (*Interface and registers*, section Stream); with
+such a source the reads go on at a line per cycle, so the wait ends on the
+352 slots, and the 256 random-order and 64 least-loaded draws of ``make
+throughput`` send a beat in every cycle of their windows (runs/056).
 
 Engine number
 -------------
