@@ -135,9 +135,21 @@ that nothing fails under the pending row ``txg_top:ir``; the row stays,
 since its fault, the partitions' current placed at one node each, was not
 exercised.
 
-The partitions' function groups (lock, design, bench, coverage, mutants,
-gatesim) with the new bench, and ``txg_top_eco``, are given in the README
-as their runs end.
+``txg_top_eco`` on the round of 5dc9e0c with the bench of 08e5f60 (14
+cores, --record, 19:03 to 21:05): SIGNOFF FAIL on ``levels`` only, for the
+same reason; 29 checks pass, ``gatesim`` (24 of 24), ``slack`` (45 of 45)
+and ``electrical`` among them. Setup +42.11 ps at SS at 1.0 GHz (worst at
+``u_arbiter.mux_select[0]``), hold +7.23 ps at FF. Mutants 26 of 30 and 18
+of 20. ``ir`` passed and the power figure (22.62 mW) is the top's own cells,
+as in the base run.
 
-Not run: the partitions' whole runs in either revision on this build, and
-``make signoff`` as one command from a clean checkout.
+The partitions' function groups (lock, design, bench, coverage, mutants,
+gatesim) with the bench of 08e5f60, 2 cores each, side by side with the top's
+runs: ``txg_req`` passes all six (26 of 30 and 20 of 20 mutants, 24 of 24
+gatesim items); ``txg_slice`` passes five and is open on ``mutants``, 25 of
+30 with the same five survivors as runs/055 (19 of 20 in control logic), the
+pending row's item.
+
+Not run: the partitions' whole runs in either revision on this build, the
+scan shift simulation, the reset check, the hand-off views, ``make
+measure-ir``, and ``make signoff`` as one command from a clean checkout.

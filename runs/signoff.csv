@@ -102,16 +102,16 @@ txg_top_eco,bench_latency_short_cycles,11
 txg_top_eco,bench_request_idle_cycles,0
 txg_top_eco,bench_stream_gbps,64
 txg_top_eco,bench_stream_idle_cycles,0
-txg_top_eco,cell_area_um2,4929
+txg_top_eco,cell_area_um2,4698.49
 txg_top_eco,core_area_um2,272056
 txg_top_eco,die_area_um2,274452
 txg_top_eco,excepted_endpoints,240
 txg_top_eco,exceptions,10
-txg_top_eco,hold_slack_ns,0.006401
+txg_top_eco,hold_slack_ns,0.007225
 txg_top_eco,max_delays_ns,1
 txg_top_eco,period_ns,1
-txg_top_eco,power_mw,358.669
-txg_top_eco,setup_slack_ns,0.01101
-txg_top_eco,synth_cells,17630
-txg_top_eco,timed_endpoints,34876
-txg_top_eco,wire_length_um,802326
+txg_top_eco,power_mw,22.6218
+txg_top_eco,setup_slack_ns,0.042111
+txg_top_eco,synth_cells,17563
+txg_top_eco,timed_endpoints,34808
+txg_top_eco,wire_length_um,761200
