@@ -150,6 +150,12 @@ gatesim items); ``txg_slice`` passes five and is open on ``mutants``, 25 of
 30 with the same five survivors as runs/055 (19 of 20 in control logic), the
 pending row's item.
 
+``.ci/run`` on a clean clone of 4b54f54 with an empty HOME passed in 31
+minutes (15 cores, nothing else running): unit tests (88), bench-check of
+the three levels, make throughput (PASS with 5 listed misses), synthesis,
+the slice's placement, floorplan and placed-equivalence checks, and the
+early runs.
+
 Not run: the partitions' whole runs in either revision on this build, the
 scan shift simulation, the reset check, the hand-off views, ``make
 measure-ir``, and ``make signoff`` as one command from a clean checkout.
