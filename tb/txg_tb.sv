@@ -2754,8 +2754,10 @@ module txg_tb;
   // entries of the buffer take the ring's first slots in both orders. Each
   // slice starts its lines one cycle later than the one before, so one of
   // the four meets the banks of the reads. Local queues 2 and 3 then get
-  // their lines in ring order, one every four cycles, and a slot that a
-  // parked line marked as written sends stale data.
+  // their lines in ring order, one every four cycles, each packet's first
+  // line last, so that a first slot that a parked line marked as written
+  // makes its packet look complete before that line comes, and the packet
+  // sends stale data.
   task automatic park_behind_reads();
     grow_credit_pool(NQ * R);
     cfg_hold = 1;
@@ -2785,9 +2787,11 @@ module txg_tb;
       // wait for both packets to leave
       while (expected[slice].size() > 0 || expected[4 + slice].size() > 0) core_cycles(1);
 
-      // the other rings, slowly and in order
-      release_held(8 + slice, 0, R, 4);
-      release_held(12 + slice, 0, R, 4);
+      // the other rings, slowly and in order, each packet's first line last
+      release_held(8 + slice, 1, R - 1, 4);
+      release_held(8 + slice, 0, 1, 4);
+      release_held(12 + slice, 1, R - 1, 4);
+      release_held(12 + slice, 0, 1, 4);
       wait_drained(4000);
     end
     cfg_hold = 0;
