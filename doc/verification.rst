@@ -190,7 +190,7 @@ The findings named below are those of *Design review*.
      - ``STATUS.IDLE`` reads 0 while disabled with reads held. ``apb_pslverr`` and the old number while enabled or busy. A write while disabled and idle works, and later tags carry the new number. ``DROP_ENGINE`` exact.
      - DR-8
    * - banks
-     - First, for each slice in turn, a 48-line packet of local queue 0 is read while ``tx_*`` runs, and the 64 lines of local queue 1 arrive one per cycle, its last line first, with their banks in step with the reads. Each slice starts its lines one cycle later than the one before, so that in one of them every line meets a busy bank and waits in the write buffer. The rings of local queues 2 and 3 then get their lines in ring order, one every four cycles. Next, for each slice and each of its banks, local queues 0 and 1 hold 16 one-line packets each, which the framer reads in turn, one a cycle, while the lines of that bank of local queues 2 and 3 arrive back to back, and then the same with the roles of the two pairs swapped, so that the parked lines cover both halves of the slot numbers. After that, for each slice in turn, its queues busy, with the link answering lines of one bank of that slice back to back and changing bank every 48 cycles.
+     - First, for each slice in turn, a 48-line packet of local queue 0 is read while ``tx_*`` runs, and the 64 lines of local queue 1 arrive one per cycle, its last line first, with their banks in step with the reads. Each slice starts its lines one cycle later than the one before, so that in one of them every line meets a busy bank and waits in the write buffer. The rings of local queues 2 and 3 then get their lines in ring order, one every four cycles, each packet's first line last, so that a first slot that a parked line marked as written makes its packet look complete before that line comes. Next, for each slice and each of its banks, local queues 0 and 1 hold 16 one-line packets each, which the framer reads in turn, one a cycle, while the lines of that bank of local queues 2 and 3 arrive back to back, and then the same with the roles of the two pairs swapped, so that the parked lines cover both halves of the slot numbers. After that, for each slice in turn, its queues busy, with the link answering lines of one bank of that slice back to back and changing bank every 48 cycles.
      - A slot that a waiting line marks as written too early sends stale data, which the stream check rejects. Nothing lost or reordered. With lines of one bank against one-line packets, the framer must give way whenever its next read needs the bank that fills the write buffer, also right after a one-line packet, or a line is lost and the run does not drain.
      - DR-9
    * - backpressure
@@ -332,7 +332,9 @@ that run; the slice's sign-off runs of runs/055 left the same five. The
 request partition's RTL changed in runs/055, so its draw changed: its runs
 caught 26 of 30 and 20 of 20 once the limits run asked a closed queue for a
 packet again (23debd2), and 25 of 30 before that, with the reopen path of the
-closing rule alive.
+closing rule alive. Since bdd1eab the banks run answers each slow packet's
+first line last, which catches the write buffer's decode mutant: the
+slice's function run on that bench caught 26 of 30 and 19 of 20 (runs/057).
 Most mutants that survive change only what the specification leaves free, or
 are equivalent to the design; the rows below say which, and which are caught
 only outside the sign-off benches. ``make prove-mutants`` runs the formal proofs named
@@ -366,8 +368,8 @@ mutants within its budget.
      - ``txg_slice_framer.sv:257``, ``!beat_valid`` stuck at 0 in the pack enable (control)
      - Survives. The framer packs a beat only while its output skid has room, which costs a cycle after a stall. In a copy of the RTL with the change, one of the 64 Q = 4 draws of ``make throughput`` idles on it (random source, random link, seed 6, 173 idle cycles), which the slice's workload draw does not cover.
    * - txg_slice
-     - ``txg_slice_write.sv:188``, bit 7 of write-buffer entry 1's slot stuck at 1 in one slot's written decode
-     - Survives. A line of one slot of local queues 0 and 1 that waits in entry 1 is never marked written, so its packet never completes. The banks run parks lines of local queues 0 and 1 since runs/054, but the mutated slot's line does not wait in entry 1 there.
+     - ``txg_slice_write.sv:188``, bit 7 of write-buffer entry 1's slot stuck at 1 in the written decode of word 48
+     - Caught by banks since bdd1eab (runs/057). A line of slots 64 to 67 (local queue 1, ring indices 0 to 3) that leaves entry 1 also marks slots 192 to 195 (local queue 3) as written. In the parked-lines phase slice 2 marks slots 192 and 194 while their reads are held; local queue 3's packet then gets its first line last, looks complete before that line comes, and sends stale data. With the lines answered in ring order the packet went out only once every line was in, and the mutant survived.
    * - txg_req
      - ``txg_req_gen.sv:180``, bit 9 of ``open & eligible`` stuck at 1
      - Survives (runs/055). The queue pointer never moves, so new packets always start on the lowest eligible queue. Before the line stock the workload caught it with 35 idle cycles; the order of the queues is free by section Stream, and with the reserve wait the workload no longer idles on it. It was not analysed further.
