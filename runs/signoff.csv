@@ -13,7 +13,7 @@ txg_req,excepted_endpoints,0
 txg_req,exceptions,2
 txg_req,hold_slack_ns,0.005107
 txg_req,period_ns,1.04167
-txg_req,power_mw,36.1979
+txg_req,power_mw,36.1976
 txg_req,setup_slack_ns,0.073386
 txg_req,synth_cells,17764
 txg_req,timed_endpoints,20414
@@ -32,7 +32,7 @@ txg_req_eco,excepted_endpoints,0
 txg_req_eco,exceptions,2
 txg_req_eco,hold_slack_ns,0.005107
 txg_req_eco,period_ns,1
-txg_req_eco,power_mw,36.9721
+txg_req_eco,power_mw,36.9727
 txg_req_eco,setup_slack_ns,0.043833
 txg_req_eco,synth_cells,17764
 txg_req_eco,timed_endpoints,20414
@@ -51,7 +51,7 @@ txg_slice,excepted_endpoints,0
 txg_slice,exceptions,2
 txg_slice,hold_slack_ns,0.006847
 txg_slice,period_ns,1.04167
-txg_slice,power_mw,72.9491
+txg_slice,power_mw,72.9761
 txg_slice,setup_slack_ns,0.020602
 txg_slice,synth_cells,41784
 txg_slice,timed_endpoints,60018
@@ -70,7 +70,7 @@ txg_slice_eco,excepted_endpoints,0
 txg_slice_eco,exceptions,2
 txg_slice_eco,hold_slack_ns,0.006847
 txg_slice_eco,period_ns,1
-txg_slice_eco,power_mw,74.6023
+txg_slice_eco,power_mw,74.6304
 txg_slice_eco,setup_slack_ns,0.010185
 txg_slice_eco,synth_cells,41784
 txg_slice_eco,timed_endpoints,60018
@@ -90,7 +90,7 @@ txg_top,exceptions,10
 txg_top,hold_slack_ns,0.007225
 txg_top,max_delays_ns,1
 txg_top,period_ns,1.04167
-txg_top,power_mw,21.7221
+txg_top,power_mw,349.89
 txg_top,setup_slack_ns,0.041958
 txg_top,synth_cells,17563
 txg_top,timed_endpoints,34808
