@@ -158,8 +158,8 @@ The findings named below are those of *Design review*.
      - ``FIGURE stream_gbps`` and ``FIGURE stream_idle_cycles`` over 6,000 cycles starting 1,200 cycles after the first beat. Every cycle of the window carries a beat, so an idle cycle fails the run (the sign-off goal on ``stream_idle_cycles`` also holds it at 0). ``FIGURE request_idle_cycles`` gives the window's cycles without a read request. All drop and retry counters stay zero. The slice's sign-off configurations run it on a fixed in-order round trip of 200 cycles with 400 credits, seed 6, over 20,000 cycles from 4,000 cycles after the enable (``+seed=6 +rtt=200:200 +credits=400 +warmup=4000 +window=20000``), where the slice's pick order shows in idle cycles.
      - DR-1, DR-5, DR-15
    * - latency
-     - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle. Then nine trials in which ``tx_tready`` is low behind a two-line packet of slice C, a packet of the queue under test gets every line but one, and slice B (next after C in the round-robin) offers a two-line packet without its second line. The held line comes after the slice has stopped for the stream, with 8 to 10 lines ahead of it (nine fill a stopped slice), on every local queue and at several ring indexes, once on the packet's last line. Last, for each slice in turn, ``tx_tready`` is low behind a four-line packet of slice C, and a three-line packet without its third line waits in the slice's stream buffer behind a one-line packet of the same queue, its second beat offered. The one-line packet and then a 48-line packet of slice C are sent, and slice B completes a two-line packet meanwhile. Then, for each slice in turn, ``tx_tready`` is low while a 48-line packet of one queue (C) is framed, and the first of three lines of a packet of another queue (A) of the same slice arrives, so the scheduler takes that incomplete packet as the one to follow. Ten cycles after ``tx_tready`` rises, both lines of a packet of a third queue (B) of the slice arrive. Last, for each slice in turn, ``tx_tready`` is low behind a complete 40-line packet of slice C, a two-line packet of local queue 0 is framed and the next packet of that queue gets two of its three lines, so that the scheduler looks past the framed packet at an incomplete one, and then a two-line packet of local queue 2 completes.
-     - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet. In each trial the packet completed during the stall goes ahead of slice B's, which the arbitration check judges. In the last trials slice B's packet goes ahead of the incomplete one, although the slice under test comes first in the round-robin after C, so the complete flag of a packet that waits behind another in the stream buffer must stay clear. In the trials within one slice, B's packet completes at least 16 cycles before the last beat of C's packet (36 in the run), which leaves margin for the one or two cycles the scheduler needs to see it complete. B's packet leaves before A's packet starts, and A's packet is whole once its other lines arrive. In the trials on the framed queue's next packet, that packet does not start while slice C offers a complete packet, so local queue 2's packet leaves before it.
+     - An idle engine, with the link holding every read until all reads of the packet are in, then answering in order, one per cycle. Then nine trials in which ``tx_tready`` is low behind a two-line packet of slice C, a packet of the queue under test gets every line but one, and slice B (next after C in the round-robin) offers a two-line packet without its second line. The held line comes after the slice has stopped for the stream, with 8 to 10 lines ahead of it (nine fill a stopped slice), on every local queue and at several ring indexes, once on the packet's last line. Last, for each slice in turn, ``tx_tready`` is low behind a four-line packet of slice C, and a three-line packet without its third line waits in the slice's stream buffer behind a one-line packet of the same queue, its second beat offered. The one-line packet and then a 48-line packet of slice C are sent, and slice B completes a two-line packet meanwhile. Then, for each slice in turn, ``tx_tready`` is low while a 48-line packet of one queue (C) is framed, and the first of three lines of a packet of another queue (A) of the same slice arrives, so the scheduler takes that incomplete packet as the one to follow. Ten cycles after ``tx_tready`` rises, both lines of a packet of a third queue (B) of the slice arrive. Last, for each slice in turn, ``tx_tready`` is low behind a complete 40-line packet of slice C, a two-line packet of local queue 0 is framed and the next packet of that queue gets two of its three lines, so that the scheduler looks past the framed packet at an incomplete one, and then a two-line packet of local queue 2 completes. Last, over a link that answers every read 20 cycles after it, in order, with 512 credits: a packet of R lines of slice 0 starts without load and waits for its line R/2, which the link holds; a packet of R/2 + 4 lines of slice 1 takes the slots in use over R, so the load and the start-up wait begin; the held line comes in the cycle after that packet's last read, so the first packet drains the slots in use back to R or fewer, and six one-line packets of slice 2 follow, one every 7 cycles.
+     - The first beat is on ``tx_*`` at most 12 cycles after the first line, for a one-line packet, a 24-line packet, a 24-line packet at offset 17 and a 20-byte packet. In each trial the packet completed during the stall goes ahead of slice B's, which the arbitration check judges. In the last trials slice B's packet goes ahead of the incomplete one, although the slice under test comes first in the round-robin after C, so the complete flag of a packet that waits behind another in the stream buffer must stay clear. In the trials within one slice, B's packet completes at least 16 cycles before the last beat of C's packet (36 in the run), which leaves margin for the one or two cycles the scheduler needs to see it complete. B's packet leaves before A's packet starts, and A's packet is whole once its other lines arrive. In the trials on the framed queue's next packet, that packet does not start while slice C offers a complete packet, so local queue 2's packet leaves before it. In the last trial the next packet starts at most 20 cycles after the later of the held packet's last beat and 15 cycles after the last read, since the start-up wait ends once the reads have stopped for 15 cycles in a row, whether the load lasts or not (*Interface and registers*, section Stream).
      - DR-3
    * - retry
      - Single retries (12%), then a storm (50%, with tags retried up to 24 times running, and backpressure), then about 110 held reads answered with retries in consecutive cycles, then retries with one credit returned about every 25 cycles. Last, a read held on every one of the 1,024 slots, each tag then retried six times over a round trip of 4 to 10 cycles while credits come back at 30% of cycles.

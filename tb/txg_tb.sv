@@ -408,6 +408,8 @@ module txg_tb;
   int cfg_hold_release = 0;
   int cfg_hold_gap    = 1;
   bit cfg_hold_retry  = 0;
+  // with cfg_hold clear, the read of this address alone is held
+  longint unsigned cfg_hold_address = '1;
   bit cfg_banks       = 0;
   int cfg_bank_slice  = 0;
   int cfg_wrong_pm    = 0;
@@ -526,7 +528,7 @@ module txg_tb;
   // past the window the way a queue of due responses would.
   function automatic void link_schedule(int tag);
     int span, first, slot;
-    if (cfg_hold) begin
+    if (cfg_hold || tag_address[tag] == cfg_hold_address) begin
       hold_list.push_back(tag);
       return;
     end
@@ -720,7 +722,7 @@ module txg_tb;
     wheel[slot].delete();
     if (cfg_banks && cycle % 48 == 0) bank_target = (bank_target + 1) % 4;
 
-    if (cfg_hold) begin
+    if (cfg_hold || (cfg_hold_release > 0 && hold_list.size() > 0)) begin
       if (cfg_hold_release > 0 && hold_list.size() > 0 && cycle - hold_last >= cfg_hold_gap) begin
         cfg_hold_release--;
         hold_last = cycle;
@@ -1663,6 +1665,94 @@ module txg_tb;
     wait_drained(2000);
   endtask
 
+  // A packet of slice 0 starts without load and waits for its held middle
+  // line. A packet of slice 1 takes the slots in use over R, so the load
+  // begins with the start-up wait. The held line comes in the cycle after the
+  // last read of slice 1's packet, so the first packet drains the slots in
+  // use back to R or fewer, and one-line packets of slice 2 keep the reads
+  // going for a while. The wait ends 15 cycles after the last read, whether
+  // the load lasts or not, so a waiting complete packet follows the first
+  // packet's last beat, or the end of the wait, within a few cycles.
+  task automatic wait_after_load_trial();
+    int x_queue = 0;
+    int y_queue = 1;
+    int short_queue = 2;
+    int x_lines = R;
+    int y_lines = R / 2 + 4;
+    int seen, beats, limit;
+    longint reads, last_read, x_end, next_start, wait_end;
+    source_packet x, y;
+    note($sformatf("load begins behind a packet waiting for its line %0d of %0d", x_lines / 2, x_lines));
+    cfg_hold      = 0;
+    cfg_delay_min = 20;
+    cfg_delay_max = 20;
+    cfg_ready_pm  = 1000;
+    grow_credit_pool(512);
+    wait_credits_back(2000);
+
+    x = new_packet(x_queue);
+    add_random_buffer(x, x_lines, 0, x_lines * 64, 1'b1);
+    cfg_hold_address = 64'(x.desc[0][45:0]) + 64'(64 * (x_lines / 2));
+    push(x);
+    limit = 0;
+    while (!(sink_open && sink_candidates[0] == x_queue && sink_beat == x_lines / 2 && hold_list.size() == 1)) begin
+      core_cycles(1);
+      if (++limit > 2000) fail("the packet with a held line did not start without load");
+    end
+    core_cycles(10);
+
+    y = new_packet(y_queue);
+    add_random_buffer(y, y_lines, 0, y_lines * 64, 1'b1);
+    push(y);
+    limit = 0;
+    while (expected[y_queue].size() == 0 || pending_lines[y_queue].size() > 0) begin
+      core_cycles(1);
+      if (++limit > 2000) fail("the second packet was not read");
+    end
+    cfg_hold_release = 1;
+
+    fork
+      for (int i = 0; i < 6; i++) begin
+        source_packet p = new_packet(short_queue);
+        add_random_buffer(p, 1, 0, 64, 1'b1);
+        push(p);
+        core_cycles(7);
+      end
+    join_none
+
+    seen       = packets_seen;
+    reads      = requests_seen;
+    last_read  = cycle;
+    x_end      = -1;
+    next_start = -1;
+    beats      = 0;
+    while (next_start < 0) begin
+      core_cycles(1);
+      if (requests_seen != reads) begin
+        reads     = requests_seen;
+        last_read = cycle;
+      end
+      if (x_end < 0 && packets_seen > seen) begin
+        x_end = cycle;
+        beats = beats_seen;
+      end else if (x_end >= 0 && beats_seen > beats) begin
+        next_start = cycle;
+      end
+      if (cycle - last_read > 2000) fail("no packet started after the one with the held line");
+    end
+    wait_end = (x_end > last_read + 15) ? x_end : last_read + 15;
+    note($sformatf("last read at cycle %0d, held packet ended at %0d, next packet at %0d", last_read, x_end,
+                   next_start));
+    if (next_start - wait_end > 20)
+      fail($sformatf("next packet %0d cycles after the last read and %0d after the held packet's end, with complete packets waiting",
+                     next_start - last_read, next_start - x_end));
+    wait_drained(4000);
+    cfg_hold_address = '1;
+    cfg_delay_min    = 4;
+    cfg_delay_max    = 40;
+    cfg_hold         = 1;
+  endtask
+
   // The stream is held by a packet of slice C. The packet of the queue under
   // test gets its line at stall_index only after its slice has stopped for
   // the stream, and a two-line packet of slice B, next after C in the
@@ -1935,6 +2025,10 @@ module txg_tb;
     end
     check_status_idle();
     check_counters("complete first");
+
+    wait_after_load_trial();
+    check_status_idle();
+    check_counters("wait after load");
   endtask
 
   // retry
