@@ -187,10 +187,12 @@ module txg_top_arbiter
   // Under load the stream starts only complete packets. When the load
   // begins, it waits once until the reserve of slots is in use, so that the
   // stream is as far behind the reads as the link's answers may be spread,
-  // and the packet on turn is complete from then on. The wait ends after 511
-  // cycles, so that a link that holds its answers cannot stop complete
-  // packets. While the load lasts, a complete packet starts as soon as the
-  // stream is free.
+  // and the packet on turn is complete from then on. The stock also reports
+  // the reserve met once the reads have stopped for 15 cycles in a row,
+  // whether the load lasts or not, since no reserve can build then. The wait
+  // ends after 511 cycles at most, so that a link that holds its answers
+  // cannot stop complete packets. While the load lasts, a complete packet
+  // starts as soon as the stream is free.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       refill        <= 1'b0;

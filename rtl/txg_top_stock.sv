@@ -47,12 +47,12 @@ module txg_top_stock
     end
   end
 
-  // count the cycles in a row without a new read while the load lasts, up
-  // to 15; every new read starts the count again
+  // count the cycles in a row without a new read, up to 15, whether the load
+  // lasts or not; every new read starts the count again
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       gap_cycles <= '0;
-    end else if (!engaged || alloc_seen) begin
+    end else if (alloc_seen) begin
       gap_cycles <= '0;
     end else if (gap_cycles != '1) begin
       gap_cycles <= gap_cycles + 4'd1;
