@@ -61,3 +61,4 @@ run,commit_or_state,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,
 054,d0d5e96,txg_top,route,0.0,0.0,0.0,0,0,,,stock and refill state in the east output region; trunk target 557.0 ps (591 before); SS setup +7.4 ps and FF hold +9.3 ps at 1000 ps; the ECO round changes 5 cells
 056,adb6acd,txg_top,route,0.0,0.0,0.0,0,0,,,start-up wait restarted at each read; route repair frees test_mode too; SS setup +2.5 ps (scan_out[22] round u_slice2) and FF hold +7.6 ps at 1000 ps; the ECO round changes 2 cells and stays at +2.5 ps
 056,107790b,txg_top,route,0.0,0.0,0.0,0,0,,,u_slice0's scan outputs unbuffered across u_slice2; SS setup +8.9 ps and FF hold +7.2 ps at 1000 ps; the ECO round at a 25 ps margin (5dc9e0c) changes 14 cells (0.05%) and ends at +17.1 ps
+058,5c21e64,txg_top,route,0.0,0.0,0.0,0,0,,,quiet-cycle count of the stock kept whatever the load; SS setup +33.0 ps and FF hold +7.9 ps at 1000 ps (routed); the ECO round changes no cell and the revision equals the base
