@@ -34,6 +34,9 @@ own checks, flat timing, hand-off  01:16 - 02:16  all pass, 66 views listed
 =================================  =============  ===================================
 
 This record was first committed while the revision's top run was going.
+The build folder of this run was lost before the next session, so the
+revision's top run and ``make measure-ir-eco`` have no known result; the
+next layout of the top and its sign-off are in runs/058.
 
 The same layouts
 ----------------
