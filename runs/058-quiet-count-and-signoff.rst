@@ -80,26 +80,35 @@ Steps
 step                               time           result
 =================================  =============  ===================================
 partitions' layouts and views      02:33 - 02:42  built
-``txg_slice``, 8 cores             02:42 - 04:12  SIGNOFF PASS, 28 checks
-``txg_req``, 4 cores               02:42 - 04:40  SIGNOFF PASS, 28 checks
+``txg_slice``, 8 cores             02:42 - 04:11  SIGNOFF PASS, 28 checks
+``txg_req``, 4 cores               02:42 - 04:42  SIGNOFF PASS, 28 checks
 top layout, ECO rounds             02:42 - 02:56  built, every round equivalent
 own checks, flat timing, hand-off  02:56 - 04:45  all pass, 66 views listed
-``txg_slice_eco``, 7 cores         04:29 -        not ended at this commit
-``txg_req_eco``, 4 cores           04:29 -        not ended at this commit
-``txg_top``, 10 cores              04:51 -        not ended at this commit
-``txg_top_eco``                    -              not started at this commit
+``txg_slice_eco``, 7 cores         04:29 - 06:06  SIGNOFF PASS, 29 checks
+``txg_req_eco``, 4 cores           04:29 - 06:28  SIGNOFF PASS, 29 checks
+``txg_top``, 10 cores              04:51 - 08:25  SIGNOFF OPEN, on ``ir`` only
+``make measure-ir``                08:39 - 08:40  PASS
+``txg_top_eco``                    -              not run
+``make measure-ir-eco``            -              not run
 =================================  =============  ===================================
 
 At the pace of this run (the own checks took 1 hour 49 minutes, against 1
 hour in runs/057, while the bench builds and ``make throughput`` of the
 section above ran beside them), the target's order would have ended its
-six runs after this session's end. At 04:29 the target's shell was stopped,
+six runs later than the time available. At 04:29 the target's shell was stopped,
 with the own checks and the request partition's run left going, and the
 remaining runs were started by hand with the target's own command line
 (``env -u CORE_PERIOD_PS signoff run signoff/LEVEL.toml -j N --record --out
 build/signoff/LEVEL``): the partitions' ECO runs at once, beside the own
 checks, and the top's base run when the own checks had ended, beside them.
-So ``make signoff`` did not run as one command to its end here.
+So ``make signoff`` did not run as one command to its end here. The
+machine's memory in use (the target's sampler, which went on running)
+peaked at 42,669 MB at 05:45, with both ECO runs of the partitions beside
+the top's base run; a guard that would have stopped a partition's run below
+2.5 GB available never acted. The top's base run took 3 hours 34 minutes on
+10 cores. It ended at 08:25, too late for the revision's top run (about 2
+to 3.5 hours) to end in the time available, so ``txg_top_eco`` and ``make
+measure-ir-eco`` were not run on this layout.
 
 Verdicts
 --------
@@ -109,12 +118,52 @@ configuration      verdict            setup SS  hold FF  power TT   IR, VDD / VS
 =================  =================  ========  =======  =========  ==============  ============
 ``txg_slice``      PASS, 28 checks    +20.6 ps  +6.8 ps  72.98 mW   1.25% / 0.56%   26/30, 19/20
 ``txg_req``        PASS, 28 checks    +73.4 ps  +5.1 ps  36.20 mW   0.54% / 0.38%   26/30, 20/20
+``txg_slice_eco``  PASS, 29 checks    +10.2 ps  +6.8 ps  74.63 mW   1.30% / 0.59%   26/30, 19/20
+``txg_top``        OPEN (``ir``)      +78.7 ps  +7.9 ps  349.07 mW  2.85% / 3.17%   27/30, 18/20
+``txg_req_eco``    PASS, 29 checks    +43.8 ps  +5.1 ps  36.97 mW   0.56% / 0.40%   26/30, 20/20
+``txg_top_eco``    not run
 =================  =================  ========  =======  =========  ==============  ============
 
 The partitions' runs are timed at their own period (1,041.7 ps for the
-base, 1,000 ps for the revision). Each ``lock`` check passed. The slice's
+base, 1,000 ps for the revision). Each ``lock`` check passed, and the
+revisions' ``frozen`` check finds no change against the base. The slice's
 coverage is 465 of 465 lines and 191 of 191 branches, the request
 partition's 614 of 621 and 259 of 264; gatesim passes at both. The
 survivors of the slice's draw are mutants 3, 16, 17 and 29 (and control
 mutant 98), those of runs/057 on the bench of bdd1eab; the request
 partition's are 4, 16, 18 and 26, as in runs/057.
+
+The top's run passes 28 checks, ``levels`` among them (both partitions'
+base runs say PASS). Its coverage is 1,405 of 1,412 lines (2 points left
+out in the reset synchronizer's scan bypass), gatesim passes, no pin is
+over the slew or load limits (worst 244.3 ps of 320 ps), and the DRC ran on
+570 of the die's 2,850 windows. The survivors of its draw are mutants 4, 13
+and 16 and control mutants 91 and 106, each listed in *Verification*. The
+``ir`` check, retried, fails as its pending 'tool:' row describes, at
+u_slice1's single node::
+
+  OPEN  ir           0 of 2 items passed, 10001 s
+        fail drop/VDD: 2.852 % (at most 1.5), 20 mV at u_slice1 (546.876, 274.593) [open: tool: ...]
+        fail drop/VSS: 3.1693 % (at most 1.5), 22.2 mV at u_slice1 (546.876, 274.209) [open: tool: ...]
+  SIGNOFF OPEN txg_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make measure-ir``, the stand-in, on the base run's voltage maps::
+
+  pass u_slice1 VSS: 104.3 mA over 16 straps and 368 via arrays, 1.607 mV (0.230%) on the strap at (422.568, 355.065)
+  pass top cells VDD: 5.377 mV (0.768%) at FILLER_350_2870
+  pass top cells VSS: 4.635 mV (0.662%) at FILLER_352_2867
+  ir split: PASS against 1.5% of 0.7 V
+
+The power check counts each slice at 72.98 mW and the request partition at
+36.20 mW from their own runs. ``runs/signoff.csv`` is committed as the runs
+wrote it: the partitions' figures equal those of runs/057, and the top's
+changed with its layout (setup 41.958 to 78.718 ps, hold 7.225 to
+7.858 ps, power 349.89 to 349.072 mW, cell area 4,697.97 to 4,590.6 um2).
+Its ``txg_top_eco`` rows are still those of runs/056, on the layout of
+107790b.
+
+Not run
+-------
+
+``txg_top_eco`` and ``make measure-ir-eco`` on this layout, and ``make
+signoff`` as one command to its end. ``.ci/run`` is in the README.

@@ -82,19 +82,19 @@ txg_top,bench_latency_short_cycles,11
 txg_top,bench_request_idle_cycles,0
 txg_top,bench_stream_gbps,61.42
 txg_top,bench_stream_idle_cycles,0
-txg_top,cell_area_um2,4697.97
+txg_top,cell_area_um2,4590.6
 txg_top,core_area_um2,272056
 txg_top,die_area_um2,274452
 txg_top,excepted_endpoints,240
 txg_top,exceptions,10
-txg_top,hold_slack_ns,0.007225
+txg_top,hold_slack_ns,0.007858
 txg_top,max_delays_ns,1
 txg_top,period_ns,1.04167
-txg_top,power_mw,349.89
-txg_top,setup_slack_ns,0.041958
-txg_top,synth_cells,17563
+txg_top,power_mw,349.072
+txg_top,setup_slack_ns,0.078718
+txg_top,synth_cells,17517
 txg_top,timed_endpoints,34808
-txg_top,wire_length_um,761227
+txg_top,wire_length_um,765626
 txg_top_eco,bench_latency_24_lines_cycles,11
 txg_top_eco,bench_latency_24_lines_offset_cycles,12
 txg_top_eco,bench_latency_one_line_cycles,11
